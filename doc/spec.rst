@@ -1,0 +1,434 @@
+===========================================
+Chromite-RXEQ specification
+===========================================
+
+1. Design
+=========
+
+Chromite-RXEQ is the link-equalization receiver emulator of a PCIe Gen4 x16 protocol analyzer.
+One block serves one x8 half of one direction of the link. Each of its eight lanes arrives from the
+PHY on its own recovered clock as 16-bit PIPE data with block-sync flags, together with sixteen
+6-bit ADC samples a cycle. The block aligns 128b/130b blocks, decodes the TS1 equalization fields,
+and forwards deskewed ordered sets to the link layer. On a request of the training state machine it
+captures a 1,024-UI window of every lane into two-clock capture macros, evaluates 28 receiver
+settings against each window with a model of a CTLE and a one-tap DFE, and issues one coefficient
+request a lane.
+
+The design is one flat level, ``rxeq``, with top module ``rxeq_top``. It is built in ASAP7 at a
+core clock of 1,125 MHz and holds 18 macros: sixteen ``fakeregfile_128x64`` capture macros and two
+``fakeram7_256x32`` single-port macros.
+
+The following table lists the units.
+
+=====================  ===================  ==================================================
+Module                 Clock                Function
+=====================  ===================  ==================================================
+``rxeq_lane_fe`` x8    rx_clk<i>            input registers, block alignment, TS1 decode,
+                                            capture writer, elastic buffer write data
+``rxeq_ebuf`` x8       rx_clk<i>, core_clk  flop FIFO of 16 entries with Gray pointers
+``rxeq_deskew``        core_clk             lane-to-lane deskew, ordered-set stream ``os_``
+``rxeq_cap_rd``        core_clk             capture macro reads, lane select, broadcast
+``rxeq_engine`` xN     core_clk             FIR, DFE and inner-eye tracking
+``rxeq_sweep``         core_clk             setting walk, result log, choice, ``creq_``
+``rxeq_train_ctl``     core_clk             capture requests, lane admission, window timeout
+``rxeq_regs``          reg_clk, core_clk    register port, control and status, macro arbiter
+=====================  ===================  ==================================================
+
+Wrappers hold every kit-specific or clock-crossing primitive: ``rxeq_sync`` (two-stage
+synchroniser), ``rxeq_rst_sync`` (reset synchroniser), ``rxeq_rst_hold`` (delayed reset of crossing
+sources), ``rxeq_icg`` (clock gate on ``ICGx1_ASAP7_75t_L``), ``rxeq_clk_mux`` (scan clock
+select), ``rxeq_cap_ram`` and ``rxeq_sp_ram`` (macros).
+
+``NUM_ENGINES`` (4 to 8) sets the engine count N. A lane takes P = ceil(28 / N) passes.
+
+2. Formats
+==========
+
+2.1 Line bits and samples
+-------------------------
+
+A lane rebuilds the line bit stream of 128b/130b blocks from its PIPE input. In each rx_clk cycle
+with ``pipe_valid`` high, the lane appends to a bit queue, in line order: ``pipe_sync[0]`` and
+``pipe_sync[1]`` when ``pipe_sblk`` is high, then ``pipe_data[0]`` to ``pipe_data[15]``. Symbol 2k
+of a block is ``pipe_data[7:0]`` of its beat k, symbol 2k+1 is ``pipe_data[15:8]``. A sync header
+of 2'b01 marks an ordered-set block and 2'b10 a data block.
+
+The queue is locked at the first ``pipe_sblk`` beat that follows a cycle with ``pipe_valid`` low,
+and is empty before that beat is appended. Each cycle, after the append, a locked lane whose queue
+holds at least 16 bits emits the first 16 bits as the cycle's 16 UIs, each marked valid. Otherwise
+the cycle's 16 UIs are marked invalid, their decided bits are 0, and no bit leaves the queue. A
+queue that would exceed 40 bits is cleared and unlocked. The PHY drops ``pipe_valid`` for one cycle
+in every eight blocks, so a locked queue holds between 0 and 18 bits and never runs short.
+
+``pipe_adc`` carries the samples of the sixteen UIs that the lane emits from the same cycle's
+input. Sample u is ``pipe_adc[6u+5:6u]``, a two's complement value from -32 to 31. UI 0 is the
+earliest on the line.
+
+2.2 Capture word and window
+---------------------------
+
+A capture word holds one rx_clk cycle, 16 UIs of 8 bits each.
+
+=========  ======================================
+Bits       Field
+=========  ======================================
+[5:0]      sample, two's complement
+[6]        decided bit (the line bit)
+[7]        valid flag, 1 when the UI was emitted
+=========  ======================================
+
+UI u of the word occupies bits [8u+7:8u] of the 128-bit word. Bits [63:0] (UI 0 to 7) go to the
+lane's low macro and bits [127:64] (UI 8 to 15) to its high macro, at the same row. A window is 64
+consecutive words, 1,024 UI. Slot 0 is rows 0 to 63 and slot 1 rows 64 to 127.
+
+2.3 Settings macro
+------------------
+
+Setting s (0 to 27) occupies two rows of the settings macro. Rows 56 to 255 are free for
+firmware use and are never read by the sweep.
+
+===========  =========  =============================================================
+Row          Bits       Field
+===========  =========  =============================================================
+2s           [7:0]      c0, FIR tap on the current UI, signed
+2s           [15:8]     c1, tap on the UI before, signed
+2s           [23:16]    c2, signed
+2s           [31:24]    c3, signed
+2s+1         [5:0]      transmitter pre-cursor coefficient
+2s+1         [11:6]     transmitter cursor coefficient
+2s+1         [17:12]    transmitter post-cursor coefficient
+2s+1         [21:18]    transmitter preset
+2s+1         [31:22]    d, DFE tap, signed
+===========  =========  =============================================================
+
+2.4 Result macro
+----------------
+
+The eye height of setting s on lane L is written to row 32L + s of the result macro, as
+{14'b0, empty, height[16:0]}. Rows 32L + 28 to 32L + 31 are never written by the sweep.
+
+2.5 Coefficient request
+-----------------------
+
+``creq_data`` carries one request a lane.
+
+=========  ====================================================================
+Bits       Field
+=========  ====================================================================
+[31:29]    lane
+[28:27]    kind: 0 preset request, 1 final coefficients, 2 no result, 3 abandoned
+[26:22]    setting index, 31 for kinds 2 and 3
+[21:0]     bits [21:0] of row 2s+1 of the chosen setting, 0 for kinds 2 and 3
+=========  ====================================================================
+
+3. Lane front end
+=================
+
+All PIPE inputs are registered at the west edge on rx_clk<i> before any logic. The lane then
+rebuilds the line bits (section 2.1), writes every beat with ``pipe_valid`` high into the elastic
+buffer as {``sblk``, ``sync[1:0]``, ``data[15:0]``}, decodes TS1 blocks, and writes capture
+windows.
+
+3.1 TS1 decode
+--------------
+
+An ordered-set block whose symbol 0 is 1Eh is a TS1. From its symbols 6 to 9 the lane takes
+ec = s6[1:0], preset = s6[6:3], use_preset = s6[7], pre = s7[5:0], cursor = s8[5:0] and
+post = s9[5:0], packed as {post, cursor, pre, use_preset, preset, ec} (25 bits). When the previous
+transfer has been acknowledged, the lane loads the packed fields into a held register and flips
+``ts1_tgl``. The core loads the fields when the synchronised toggle differs from its copy and
+flips ``ts1_ack_tgl``. A TS1 that completes while a transfer is still unacknowledged is dropped;
+the next TS1, 130 UI later, carries the same fields in normal training.
+
+3.2 Capture writer
+------------------
+
+A capture starts when the synchronised ``cap_start_tgl`` differs from the lane's copy. The lane
+then takes ``cap_slot`` (held stable by the core while the toggle is in flight) and writes the
+next 64 capture words, one each rx_clk cycle, to rows 64 x slot to 64 x slot + 63, whatever their
+valid flags. After the 64th write it flips ``cap_done_tgl``. A start that arrives during a window
+is ignored; the core never sends one (section 7).
+
+4. Elastic buffer
+=================
+
+``rxeq_ebuf`` is a 16-entry flop FIFO of 19-bit entries. Its storage and write pointer are in the
+lane's rx_clk domain, its read pointer in core_clk. Both pointers are 5-bit Gray counts, each
+crossed through a two-stage ``rxeq_sync``. The read side offers the head entry with ``rvalid``
+and pops it on ``ren``. A write into a full FIFO is dropped. core_clk is at least 1.1247 times
+the fastest rx_clk, so a read side that pops whenever data is present never lets the FIFO fill.
+The deskew holds leading lanes by at most 8 beats plus the synchroniser latency, within the 16
+entries.
+
+5. Deskew and ordered-set stream
+================================
+
+5.1 Alignment
+-------------
+
+The lanes that take part are ``lane_on`` (section 7). While unaligned, each lane pops beats and
+drops them until its head entry starts a SKP block (sblk, sync 2'b01, data AAAAh) or an EIEOS
+block (sblk, sync 2'b01, data FF00h), and then holds there. When every lane that takes part holds
+at a start of the same kind, the deskew is aligned. If the kinds differ, or if 32 core cycles pass
+after the first lane holds without all lanes holding, every holding lane drops its head and the
+search starts again.
+
+While aligned, all lanes that take part are popped together, in cycles where every one has a
+beat. A SKP start on one lane without a SKP start on all of them pulses ``error`` and returns the
+deskew to unaligned. A change of ``lane_on`` does the same without the error pulse.
+
+5.2 Stream
+----------
+
+Only ordered-set blocks popped while aligned reach ``os_``. A block contributes two symbols a beat.
+A SKP block (symbol 0 AAh) ends four symbols after its SKP_END symbol (E1h), so it is 8 to 24
+symbols long. Every other ordered set is 16 symbols. The symbols of a block are packed into output
+beats of up to 16 symbols: symbol j of a beat in ``os_data[8j+7:8j]``, unused symbols 0,
+``os_nsym`` the count, ``os_last`` on the block's last beat, ``os_lane`` the lane. A block of 20 or
+24 symbols takes two beats.
+
+Each lane has an output buffer of three complete beats besides the beat being assembled. A lane
+may send when its buffer holds a whole ordered set, and then sends all of that set's beats in
+consecutive cycles, so the beats of one ordered set are never interleaved with another lane's.
+Lanes are served round robin. The worst case is a 24-symbol SKP on all eight lanes followed by
+back-to-back TS1s at 16 GT/s. The sixteen SKP beats are complete together, and the next TS1s
+complete 130 UI (9.1 core cycles) later, when lanes 5 to 7 still hold both SKP beats. Those lanes
+then hold three beats, the most that occurs; the stream drains the backlog by 1.1 beats in every
+TS1 period after that. A beat that finds its
+lane's buffer full is dropped and pulses ``error``.
+
+6. Capture read and engines
+===========================
+
+6.1 Capture read
+----------------
+
+A pass streams one lane's window of one slot to all engines at 4 UI a cycle, 256 cycles. The read
+pipeline is:
+
+=====  ============================================================================
+Stage  Register
+=====  ============================================================================
+R0     read address and enable of the lane's two macros
+R1     per-lane 128-bit macro output register, clock gated, beside the lane's macros
+R2     eight-way lane select register, east of the macro array
+R3     32-bit broadcast register, UI 4j to 4j+3 in cycle j of each word
+=====  ============================================================================
+
+``bc_data[8i+7:8i]`` is UI 4j+i of the word. ``bc_first`` marks the first beat of a pass and
+``bc_last`` its 256th. A new pass may start with ``pass_start`` in any cycle where ``pass_ready``
+is high; passes then follow each other with no idle beat. Register-port reads of the capture
+macros use R0 cycles that the pass leaves free (three in four).
+
+6.2 Engine arithmetic
+---------------------
+
+For UI n of a pass (n = 0 to 1,023), with samples s[n], decided bits b[n] and valid flags v[n]:
+
+    y[n] = c0 s[n] + c1 s[n-1] + c2 s[n-2] + c3 s[n-3] - d (2 b[n-1] - 1)
+
+y is a 16-bit signed value and never wraps. UI n takes part in the eye only when n >= 3 and
+v[n], v[n-1], v[n-2] and v[n-3] are all 1. So the first three UIs of a window, every invalid UI and
+the three UIs after an invalid UI are left out, since their FIR or DFE terms would use an invalid
+sample or bit. Of the UIs that take part, those with b[n] = 1 form the ones set and those with
+b[n] = 0 the zeros set. The eye height is min(y over ones) - max(y over zeros), 17 bits signed. If
+either set is empty, ``empty`` is 1 and the height is -65,536, the most negative 17-bit value, which
+no real height reaches.
+
+6.3 Engine pipeline
+-------------------
+
+=====  ============================================================================
+Stage  Work
+=====  ============================================================================
+E0     input register of the broadcast beat and its flags
+E1     16 partial products of 6-bit samples and 8-bit coefficients, 3-UI history
+E2     adder trees, one a UI
+E3     DFE term subtracted
+E4     minimum of the beat's ones and maximum of its zeros, with seen bits
+E5     running accumulators, one compare-select each
+=====  ============================================================================
+
+The setting of the next pass is loaded into shadow registers with ``set_load`` during the
+current pass. The pass-start flag travels with the data: the coefficients switch at E1 and the
+DFE tap at E3 when the flag reaches them, and the accumulators clear at E5, so passes run back
+to back without mixing settings. The history and valid flags are carried across beats and
+words but never across passes. ``res_valid`` pulses once when the pass's last beat has left E5,
+with ``res_height`` and ``res_empty``, for an engine whose ``set_active`` was 1 at the load.
+
+7. Training control
+===================
+
+7.1 Lane admission
+------------------
+
+After a core reset, ``core_alive`` rises. Each lane returns ``lane_alive``, its synchronised copy of
+``core_alive`` held low while the lane is in reset. The core admits lane i (``lane_up``) only after
+it has seen ``lane_alive`` low and then high, each through its own synchroniser, and the lane's
+reset is not active. A lane whose clock is stopped keeps a stale level and is never admitted. A
+reset of the lane drops ``lane_up`` at once. ``lane_on`` is ``lane_up`` and the registered
+``trn_lane_en``.
+
+7.2 Capture and evaluation
+--------------------------
+
+``trn_cap_req`` high in a core_clk cycle is one capture request; so is a write of 1 to CTRL bit 0.
+A request is accepted only when the controller is idle: no capture is being written and no
+evaluation is running or waiting, and at least one lane is on. Every other request is refused and
+counted in REFUSED. Lanes that are still busy with an abandoned window are left out of the idle
+test.
+
+On acceptance the slot toggles, ``trn_eq_phase`` and ``trn_rate`` are recorded, and each lane that
+is on and not busy gets a start toggle and becomes busy. A lane leaves busy when its done toggle
+arrives or when it drops out of ``lane_up``. The controller waits for the done toggles of the
+started lanes, at most 160 core cycles at 16 GT/s (``trn_rate`` 1) or 320 at 8 GT/s. A lane whose
+window is not done by then is abandoned: it stays busy, receives no new start, and its late done
+toggle is discarded. A lane that is on but still busy from an earlier capture is reported as
+abandoned in this capture too. The evaluation then starts for the lanes whose windows are done.
+
+7.3 Sweep
+---------
+
+Lanes are handled in ascending order. An abandoned lane gets a request of kind 3 at once. An
+evaluated lane takes P passes. In pass p, engine e evaluates setting s = pN + e; engines with
+s >= 28 are idle in that pass, write no result and take no part in the choice. The settings of
+pass p+1 are read and loaded into the engines' shadow registers during pass p. Each eye height is
+written to the result macro during the next pass or after the lane's last pass.
+
+After the last pass the best setting is the highest non-empty height, the lowest index on a tie.
+With no non-empty height the request is of kind 2. Otherwise it is of kind 1 (final
+coefficients) if the best height is at least THRESHOLD, else of kind 0 (preset request).
+``creq_valid`` stays high until ``creq_ready``. The next lane's passes run while a request waits,
+but its request waits until the previous one has been taken. The evaluation ends when the last
+lane's request has been taken.
+
+7.4 Turnaround
+--------------
+
+At N = 4 an x8 evaluation takes 8 x 7 x 256 = 14,336 cycles of passes, plus the crossings of the
+done toggles, the prefetch before each lane's first pass and the pipeline drain, within the
+16,000 core cycles that the firmware promises from a window's last write to the last request.
+
+8. Registers
+============
+
+Addresses are word addresses on ``rp_addr``. ID and REG_STATUS live in the reg_clk domain; every
+other address is served by the core.
+
+==============  ======  ======  ===========================================================
+Address         Name    Access  Contents
+==============  ======  ======  ===========================================================
+0000h           ID      RO      52584551h
+0001h           REG_ST  RO/W1C  [0] core down, [1] refused access (sticky, write 1 to clear)
+0010h           CTRL    WO      [0] write 1: capture request
+0011h           STATUS  RO      [7:0] lane_up, [15:8] lane_on, [16] busy, [17] last slot,
+                                [19:18] equalization phase, [20] rate, [21] deskew aligned
+0012h           ABAND   RO      [7:0] lanes abandoned in the last capture
+0013h           REFUSED RO      [15:0] refused capture requests, saturating
+0014h           THRESH  RW      [16:0] eye threshold, signed, reset 0
+0015h           DSKERR  RO      [15:0] deskew errors, saturating
+0020h + i       TS1_i   RO      [24:0] last TS1 fields of lane i, [31] seen since core reset
+0028h + i       REQ_i   RO      last ``creq_data`` taken for lane i
+1000h - 10FFh   SETTNG  RW      settings macro rows
+1100h - 11FFh   RESULT  RW      result macro rows
+8000h - 8FFFh   CAPTUR  RO      capture macros: [11:9] lane, [8] high macro, [7:1] row,
+                                [0] upper 32 bits of the 64-bit macro word
+==============  ======  ======  ===========================================================
+
+Reads of other addresses return 0 and writes to them are ignored. While the core is down (in
+reset, or not yet acknowledged after one), the reg_clk side answers every core address at once
+with ``rp_rdata`` 0, drops a write and sets REG_ST bit 1.
+
+The sweep has priority on the settings and result macros. A register access to a macro takes the
+first core cycle in which the sweep does not use it; the sweep never uses a macro in two
+consecutive cycles. A register write to a settings row that the sweep reads in the same evaluation
+may be seen before or after the read; the order is free.
+
+9. Clocks, crossings and resets
+===============================
+
+9.1 Clocks
+----------
+
+==============  ==========  ============================================================
+Clock           Period      Source
+==============  ==========  ============================================================
+core_clk        0.8889 ns   chip PLL
+rx_clk0 - 7     0.9997 ns   PHY CDR, 1,000 MHz plus 300 ppm; SSC only lengthens it
+reg_clk         10 ns       board controller
+scan_clk        10 ns       tester, shift mode only
+==============  ==========  ============================================================
+
+All functional clocks are asynchronous to each other. At 8 GT/s rx_clk runs at 500 MHz under the
+same constraints. ``rxeq_clk_mux`` at each of the ten clock roots selects scan_clk when
+``test_mode`` is 1.
+
+9.2 Crossings
+-------------
+
+===============================  =============  ===============  ===============================
+Signal                           From           To               Scheme
+===============================  =============  ===============  ===============================
+elastic buffer write pointer     rx_clk<i>      core_clk         5-bit Gray, two-stage sync
+elastic buffer read pointer      core_clk       rx_clk<i>        5-bit Gray, two-stage sync
+elastic buffer entries           rx_clk<i>      core_clk         held, selected by read pointer
+cap_start_tgl, cap_slot          core_clk       rx_clk<i>        toggle, slot held
+cap_done_tgl                     rx_clk<i>      core_clk         toggle
+ts1_tgl, ts1_fields              rx_clk<i>      core_clk         toggle, fields held
+ts1_ack_tgl                      core_clk       rx_clk<i>        toggle
+core_alive, lane_alive           both           both             level
+register request, address, data  reg_clk        core_clk         toggle, fields held
+register acknowledge, read data  core_clk       reg_clk          toggle, data held
+partner resets                   reset inputs   every partner    level, two-stage sync
+===============================  =============  ===============  ===============================
+
+Each is bounded by set_max_delay -ignore_clock_latency with set_false_path -hold. Every Gray
+pointer bus has at most 700 ps of data path and 150 ps spread of bit arrivals at the first
+synchroniser stage, at SS and FF.
+
+9.3 Resets
+----------
+
+Each reset input is asserted asynchronously and released through ``rxeq_rst_sync`` in its own
+domain, whose two flops keep their asynchronous set and stay out of scan. Functional registers use
+the synchronised reset synchronously. Each reset input also reaches every partner domain through
+a plain two-stage ``rxeq_sync``, so a running partner sees it only on its own clock edges and never
+as an asynchronous change in its logic. In the partner, that synchronised level flushes its side
+of each shared crossing and refuses the port behind it.
+
+The registers that drive a crossing (Gray pointers, toggles, held fields, ``core_alive``,
+``lane_alive``) take their domain's reset through ``rxeq_rst_hold``, which asserts it a fixed
+number of own cycles later, so they keep their value until the slowest partner's flush is active.
+New transfers stop at once, because the rest of the domain is in reset. A Gray pointer that jumps
+to zero is therefore never sampled by a running partner.
+
+=============  ========  ==================================================================
+Reset          Hold      What a reset of this domain alone does
+=============  ========  ==================================================================
+core_rst_n     40        clears the core; lanes stop writing the elastic buffers and ignore
+                         capture starts; the register port refuses core addresses; all lanes
+                         are admitted again by the handshake of section 7.1
+reg_rst_n      2         clears the register port; the core drops a register access in flight
+rx_rst_n<i>    4         clears lane i; the core drops the lane from ``lane_up``, flushes its
+                         elastic buffer and deskew, and abandons its window if a capture waits
+=============  ========  ==================================================================
+
+The minimum length of each reset covers the partner synchronisers, the hold and the domain's own
+pipelines at its slowest clock:
+
+=============  ========  =================================================================
+Reset          Minimum   Derivation
+=============  ========  =================================================================
+core_rst_n     100 ns    40 core cycles of hold (35.6 ns), then three reg_clk cycles (30 ns)
+                         for the register side to see it, plus margin
+reg_rst_n      50 ns     three reg_clk cycles to release, two of hold, plus margin
+rx_rst_n<i>    20 ns     four rx_clk cycles of hold and three of release at 500 MHz (14 ns)
+=============  ========  =================================================================
+
+10. Scan
+========
+
+Scan flops replace every functional flop except the reset synchronisers. There are 16 chains:
+chains 0 to 7 carry lane 0 to 7, chain 8 the reg_clk domain, chains 9 to 15 the core. No chain
+mixes clock domains and none ends on a synchroniser's first stage. ``scan_en`` drives the SE pin
+of every clock gate. In shift mode every register runs on scan_clk.
