@@ -432,3 +432,55 @@ Scan flops replace every functional flop except the reset synchronisers. There a
 chains 0 to 7 carry lane 0 to 7, chain 8 the reg_clk domain, chains 9 to 15 the core. No chain
 mixes clock domains and none ends on a synchroniser's first stage. ``scan_en`` drives the SE pin
 of every clock gate. In shift mode every register runs on scan_clk.
+
+11. Floorplan and clocking
+==========================
+
+11.1 Floorplan
+--------------
+
+The core outline follows from 53% utilisation of cells and macros, with a height-to-width ratio of
+at most 1.3 and the west edge the long one. The first synthesis fixes the figures (section 12).
+
+==========================  ===================================================================
+Region                      Contents
+==========================  ===================================================================
+west strip, about 25 um     eight lane slices of about 21 um, lane 0 south to lane 7 north, each
+                            with its lane front end and both sides of its elastic buffer, so that
+                            every Gray pointer bus stays inside its slice
+capture macro array         four macro rows; row r holds lanes 2r and 2r+1 at the height of their
+                            slices; a lane's two macros face each other across an 11 um pin
+                            channel (low macro mirrored, pins east; high macro pins west) that
+                            holds the lane's write registers, its R1 register and their hold
+                            buffers; the lanes of a row abut back to back, 55.4 um a row
+select column               R2 lane select and R3 broadcast, east of the array at mid height
+east half                   engines, stacked north to south beside the select column
+east edge, mid height       deskew and the ``os_`` output registers
+north-east                  sweep, training control, register port, both 256x32 macros with
+                            their pins toward the logic
+==========================  ===================================================================
+
+No blockage lies in a pin channel. Soft blockages cover the channels where no pin faces. Metal 5
+to 7 route over the macros. Signals use M1 to M7.
+
+11.2 Clock trees
+----------------
+
+core_clk enters at the north edge centre. A placed trunk of large buffers, on M5 and M6, feeds the
+macro array, the control and the engines. The 16 capture macro rclk pins (25 fF each) hang on one
+leaf buffer a lane pair beside the macros, balanced with the register tree. Each rx_clk<i> enters
+in the middle of its lane's pin group and drives only its slice and its two macros' wclk pins.
+Every domain has at most 350 ps of insertion delay and 80 ps of skew over flops and macro clock
+pins, at SS and FF. Registers on port paths lie within 30 ps of their tree's mean arrival.
+
+The capture macros ask 50 ps of hold (55 ps derated) on their write and read inputs. Hold buffers
+on those inputs are budgeted in the lane area and the pin channels, about one or two BUFx2 on each
+of the 136 write and 8 read inputs of a lane; the macro clocks are not skewed.
+
+11.3 Power and threshold voltage
+--------------------------------
+
+M1 and M2 rails carry the cells. Straps on M5 and M6 cross the die and the macros, whose supply
+pins lie on M4, and the block's supply pins lie on the top strap layer. Static drop is at most 3%
+per rail with 1.2 mW per capture macro and 0.6 mW per single-port macro. Flops and clock buffers
+are LVT, other logic RVT, and SLVT serves only where timing needs it, at most 35% of cells.

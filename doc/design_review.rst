@@ -1,0 +1,87 @@
+===========================================
+Chromite-RXEQ design review
+===========================================
+
+1. Plan review
+==============
+
+The architecture plan was reviewed before design work by reviewers who had no part in it and were
+given only the requirements and the plan. Each finding below came with a failing case worked
+through the plan. The plan and the specification carry the fix. No requirement was eased.
+
+The following table lists each finding, its fix, and the bench run, regression or flow stage that
+covers it. Bench runs are named by their ``+test`` argument.
+
+=====  ====================================================  ========  ============================================  ==========================================
+ID     Failing case                                          Severity  Fix                                           Covered by
+=====  ====================================================  ========  ============================================  ==========================================
+DR-1   NUM_ENGINES of 5, 6 or 8 gives 30 or 32 slots for     serious   Engines with pN + e >= 28 are idle in the     engines regression at NUM_ENGINES 5 and 8,
+       28 settings. Unwritten rows 28 to 31 read as height             last pass, write no result and take no part   all 28 real eyes closed
+       0 and beat a lane whose real eyes are all closed.               in the choice (specification, section 7.3).
+DR-2   Deskew on TS1 boundaries pairs the wrong sets. TS1s   serious   Offsets are set on a SKP or EIEOS start,      bench run deskew, 80 and 120 UI of skew
+       repeat every 130 UI, so a lane 80 UI behind lane 0              held, and rechecked at every SKP              with back-to-back TS1s
+       has its previous TS1 nearer, 50 UI ahead.                       (section 5.1).
+DR-3   A partner domain learns of a reset two or three of    serious   Each reset reaches every partner through a    bench run resets: each reset alone in
+       its cycles late: the register side accepts                      synchroniser that flushes its side of each    mid-traffic, at its minimum length, in
+       ``rp_req`` after core_rst_n falls, and a Gray write             crossing and refuses its port; crossing       each cycle of a transfer, and an access in
+       pointer jumps from 1011 to 0000 while sampled.                  sources hold until then (section 9.3).        the first cycle after release
+DR-4   A lane whose rx_clk stops blocks all later            serious   Window timeout of 160 or 320 core cycles,     bench run stopped_clock: rx_clk3 stopped
+       captures; after a core reset with stopped lanes,                lane abandoned and flagged; a lane is         mid-capture; core reset with four lane
+       stale pointers and toggles are read.                            admitted only after a reset handshake         clocks stopped, then restarted
+                                                                       (sections 7.1 and 7.2).
+DR-5   An empty set gives a false eye. All decided bits 0:   serious   Invalid UIs masked; a seen bit on each        bench run empty: all-zero and all-invalid
+       the minimum of ones keeps +32,767 and wins; both sets           accumulator; an empty set reports -65,536     windows
+       empty wraps to -1.                                              and is never chosen (section 6.2).
+DR-6   A second capture request during a capture is          serious   A request is accepted only when the           bench run requests: back-to-back
+       accepted; two toggles 0.889 ns apart can be missed              controller is idle; others are refused and    requests, a request during capture and
+       by a lane, which then never writes its window.                  counted (section 7.2).                        one during evaluation
+DR-7   A 5 um macro pin channel holds no flop once the       serious   11 um pin channel between a lane's two        floorplan and placement stages: legal
+       tap rows are cut 2 um from each macro side.                     macros, which face each other; lanes abut     placement and local density per channel,
+                                                                       back to back (section 11).                    layout picture
+DR-8   Hold fails at FF on the capture macro inputs: 50 ps   serious   Hold buffers budgeted in the lane area and    routed run: hold at FF and hold-buffer
+       asked (55 ps derated) against 44.5 ps of flop                   the channel (section 11).                     count by unit (not yet run)
+       launch, on 1,088 write inputs.
+DR-9   Capture macro rclk pins (25 fF each) hung on          serious   One leaf buffer a lane pair for the rclk      clock tree stage: insertion and skew per
+       register leaves add 22 to 64 ps of skew.                        pins, balanced with the register tree;        domain with macro pins (not yet run)
+                                                                       the skew report counts macro pins.
+DR-10  ``os_`` cannot carry ordered sets other than 16       minor     ``os_last`` and ``os_nsym``; a 20- or         bench run deskew, 8- and 24-symbol SKPs
+       symbols: SKPs are 8 to 24 symbols.                              24-symbol SKP takes two beats (section 5.2).  on all lanes
+DR-11  A setting switched at one instant corrupts the last   minor     A pass-start flag travels with the data;      bench run workload: every eye height
+       8 UI of each pass.                                              each stage switches when it arrives           against the model, passes back to back
+                                                                       (section 6.3).
+DR-12  The stage budget of 780 ps is 31 to 67 ps high once   minor     A stage has about 710 ps of logic and wire.   placement stage: timing at SS with scan
+       scan-flop clock-to-Q and setup are derated.                                                                   flops, clock gates, OCV and uncertainty
+DR-13  Hold on the lane inputs fails against the 60 ps       none      Not a fault: port budgets count from the      sign-off timing, clocks check (not yet
+       minimum input delay once the rx tree adds 83 ps.                mean clock arrival, which holds if the input  run)
+                                                                       registers lie within 30 ps of the mean.
+=====  ====================================================  ========  ============================================  ==========================================
+
+2. Second review
+================
+
+A second reading of the plan and the requirements found five more cases. Each held for the plan.
+
+=====  ====================================================  ========  ============================================  ==========================================
+ID     Failing case                                          Severity  Fix                                           Covered by
+=====  ====================================================  ========  ============================================  ==========================================
+R2-1   A partner reset asserted asynchronously into the      serious   Partner resets pass through a plain two-      bench run resets; crossings check of the
+       synchronous logic of a running domain can reach                 stage synchroniser before any logic;          netlist (reset scheme)
+       some registers of the flush and not others, or                  crossing sources of the resetting domain
+       leave them metastable.                                          hold until the slowest partner's flush is
+                                                                       active; minimum reset lengths cover it
+                                                                       (section 9.3).
+R2-2   An abandoned lane either blocks all later captures,   serious   An abandoned lane is left out of the idle     bench run stopped_clock: rx_clk3 stopped
+       or its late done toggle is taken for the next                   test, gets no new start until its old done    after 30 writes, a second capture, then
+       capture's window of another preset.                             toggle has arrived and been discarded or it   the clock restored
+                                                                       has left ``lane_up`` (section 7.2).
+R2-3   An invalid UI still enters the FIR and DFE terms of   serious   UI n takes part only when it and the three    bench run empty: coefficients 64, -16, 0, 0
+       the three UIs after it, so one bad sample moves the             UIs before it are valid (section 6.2).        with one invalid UI of sample +31
+       eye of a setting with post-cursor taps.
+R2-4   A window with an empty set in every pass, or an       serious   Kind 2 (no result) and kind 3 (abandoned)     bench runs empty and stopped_clock
+       abandoned lane, has no defined request.                         requests, within the turnaround
+                                                                       (sections 2.5 and 7.3).
+R2-5   A 20-symbol SKP on all lanes followed by TS1s         minor     The beats of one ordered set are sent in      bench run deskew, 24-symbol SKPs on all
+       overflows a two-beat output buffer unless beats of              consecutive cycles; three complete beats a    lanes followed by back-to-back TS1s
+       different lanes are interleaved.                                lane besides the one being assembled
+                                                                       (section 5.2).
+=====  ====================================================  ========  ============================================  ==========================================

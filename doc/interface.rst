@@ -1,0 +1,178 @@
+===========================================
+Chromite-RXEQ interface
+===========================================
+
+1. Ports
+========
+
+All inputs and outputs are synchronous to the clock named in the table, except the reset inputs,
+which may change at any time. Port budgets count from the mean clock arrival at the block's
+registers.
+
+1.1 West edge: lanes
+--------------------
+
+The lanes lie in the PHY's order, lane 0 at the south end. Each lane i has the following ports.
+
+=================  =====  ======  ==========================================================
+Port               Dir    Width   Meaning
+=================  =====  ======  ==========================================================
+rx_clk<i>          in     1       recovered clock, 1,000 MHz at 16 GT/s, 500 MHz at 8 GT/s
+rx_rst_n<i>        in     1       lane reset, active low, asynchronous
+pipe<i>_data       in     16      two symbols, symbol 2k in [7:0] for beat k of a block
+pipe<i>_valid      in     1       beat holds data; low one cycle in every eight blocks
+pipe<i>_sblk       in     1       first beat of a 128b/130b block
+pipe<i>_sync       in     2       sync header with ``sblk``: 2'b01 ordered set, 2'b10 data
+pipe<i>_adc        in     96      sixteen 6-bit two's complement samples, sample u in [6u+5:6u]
+=================  =====  ======  ==========================================================
+
+Inputs are sampled on rx_clk<i> with 420 ps maximum and 60 ps minimum input delay. The samples of
+a cycle belong to the sixteen line bits that the lane emits from that cycle's input (specification,
+section 2.1): the PHY aligns its ADC output to its PIPE output so that this holds.
+
+1.2 North edge: training state, clocks and register port
+--------------------------------------------------------
+
+=================  =====  ======  ===========  ===============================================
+Port               Dir    Width   Clock        Meaning
+=================  =====  ======  ===========  ===============================================
+core_clk           in     1       -            1,125 MHz
+core_rst_n         in     1       -            core reset, active low, asynchronous
+trn_cap_req        in     1       core_clk     capture request, one a cycle in which it is 1
+trn_eq_phase       in     2       core_clk     equalization phase, recorded with a request
+trn_rate           in     1       core_clk     1 at 16 GT/s, 0 at 8 GT/s
+trn_lane_en        in     8       core_clk     lanes that take part in deskew and capture
+reg_clk            in     1       -            100 MHz
+reg_rst_n          in     1       -            register port reset, active low, asynchronous
+rp_req             in     1       reg_clk      access request
+rp_we              in     1       reg_clk      1 for a write
+rp_addr            in     16      reg_clk      word address
+rp_wdata           in     32      reg_clk      write data
+rp_ack             out    1       reg_clk      access done, one cycle
+rp_rdata           out    32      reg_clk      read data, valid with ``rp_ack``
+=================  =====  ======  ===========  ===============================================
+
+``trn_`` inputs have 440 ps of input delay. ``rp_`` inputs and outputs have 4.0 ns.
+
+1.3 East edge: link layer
+-------------------------
+
+=================  =====  ======  ==========================================================
+Port               Dir    Width   Meaning
+=================  =====  ======  ==========================================================
+os_valid           out    1       an ordered-set beat is present
+os_last            out    1       last beat of its ordered set
+os_lane            out    3       lane of the beat
+os_nsym            out    5       symbols in the beat, 1 to 16
+os_data            out    128     symbol j in [8j+7:8j]; symbols past ``os_nsym`` are 0
+creq_valid         out    1       a coefficient request is present
+creq_data          out    32      request (section 3)
+creq_ready         in     1       the link layer takes the request
+=================  =====  ======  ==========================================================
+
+All are on core_clk. ``os_`` outputs have 360 ps of output delay, ``creq_`` ports 400 ps.
+
+1.4 South edge: test
+--------------------
+
+=================  =====  ======  ==========================================================
+Port               Dir    Width   Meaning
+=================  =====  ======  ==========================================================
+scan_clk           in     1       100 MHz shift clock
+test_mode          in     1       0 in functional mode, 1 in shift mode
+scan_en            in     1       0 in functional mode, 1 in shift mode
+scan_in            in     16      chain inputs
+scan_out           out    16      chain outputs
+=================  =====  ======  ==========================================================
+
+In functional mode ``test_mode`` and ``scan_en`` must be 0 and ``scan_clk`` may stop.
+
+2. Ordered-set stream
+=====================
+
+``os_`` carries every ordered-set block that the block receives while its lanes are aligned
+(specification, section 5). A block of 16 symbols or fewer is one beat with ``os_last`` 1. A SKP
+block of 20 or 24 symbols is two beats in consecutive cycles, the first with 16 symbols and
+``os_last`` 0. Beats of different ordered sets never interleave. There is no backpressure: the
+link layer takes a beat in every cycle in which ``os_valid`` is 1. Ordered sets of one lane leave
+in the order received. Between lanes, the order is round robin among lanes with a complete set, so
+the order of two lanes' sets that complete close together is free.
+
+3. Coefficient requests
+=======================
+
+Each evaluation gives exactly one request for each lane that was on when the capture was
+accepted, in ascending lane order.
+
+=========  ====================================================================
+Bits       Field
+=========  ====================================================================
+[31:29]    lane
+[28:27]    kind: 0 preset request, 1 final coefficients, 2 no result, 3 abandoned
+[26:22]    setting index 0 to 27; 31 for kinds 2 and 3
+[21:18]    transmitter preset of the setting; 0 for kinds 2 and 3
+[17:12]    post-cursor coefficient; 0 for kinds 2 and 3
+[11:6]     cursor coefficient; 0 for kinds 2 and 3
+[5:0]      pre-cursor coefficient; 0 for kinds 2 and 3
+=========  ====================================================================
+
+A request is transferred in a cycle in which ``creq_valid`` and ``creq_ready`` are both 1.
+``creq_valid`` stays 1 and ``creq_data`` unchanged until then. While ``creq_ready`` is held low,
+the evaluation of later lanes continues, and their requests wait in order. The block promises at
+most 16,000 core cycles from a window's last capture write to ``creq_valid`` of the last lane
+evaluated from it, with ``creq_ready`` held high.
+
+4. Register port
+================
+
+4.1 Protocol
+------------
+
+The host raises ``rp_req`` with ``rp_we``, ``rp_addr`` and ``rp_wdata`` and holds all four until it
+samples ``rp_ack`` high. ``rp_ack`` is 1 for exactly one reg_clk cycle, and ``rp_rdata`` is valid
+in that cycle (0 for a write). The block starts no transfer in the cycle in which ``rp_ack`` is 1;
+``rp_req`` sampled high in the next cycle starts the next transfer. ID and REG_ST answer in the
+second cycle after the request is sampled. Core addresses answer within 12 reg_clk cycles, unless
+a macro access waits for the sweep, which adds at most 4 core cycles.
+
+4.2 Register map
+----------------
+
+The register map is that of the specification, section 8.
+
+5. Shared resources and collisions
+==================================
+
+The following table states the outcome wherever two requests can meet on one address or resource.
+
+=========================================================  ==================================================
+Case                                                       Outcome
+=========================================================  ==================================================
+capture request while a capture is written or an           refused, REFUSED incremented, no start sent
+evaluation runs or waits
+two capture requests in consecutive cycles                 the first accepted, the second refused
+capture request with no lane on                            refused and counted
+lane still busy with an abandoned window at a new request  no start sent; the lane's request is kind 3
+register write to a settings row during an evaluation      the sweep may read the old or the new value;
+                                                           the order is free
+register read of a result row during an evaluation         returns the row before or after the sweep's write;
+                                                           the order is free
+register access to either macro while the sweep uses it    waits for a free core cycle, at most 4 cycles
+register read of the capture slot being written            returns old or new data; the order is free
+``creq_ready`` held low                                    requests wait in lane order; passes continue
+core address accessed while the core is down                answered at once, ``rp_rdata`` 0, write dropped,
+                                                           REG_ST bit 1 set
+access in the first reg_clk cycle after reg_rst_n is       served normally once the reset synchroniser has
+released                                                   released (two reg_clk cycles); ``rp_ack`` stays 0
+                                                           until then
+access while reg_rst_n is low                              no ``rp_ack``
+=========================================================  ==================================================
+
+6. Resets
+=========
+
+Each reset may be asserted at any time and alone. Its minimum length and effect are those of the
+specification, section 9.3. While a domain is in reset, no port behind it accepts a transfer: a
+lane in reset ignores its PIPE inputs; a core in reset keeps ``creq_valid`` and ``os_valid`` at 0,
+ignores ``trn_cap_req`` and refuses core addresses on the register port; a register port in reset
+never raises ``rp_ack``.
