@@ -85,7 +85,14 @@ scan_in            in     16      chain inputs
 scan_out           out    16      chain outputs
 =================  =====  ======  ==========================================================
 
-In functional mode ``test_mode`` and ``scan_en`` must be 0 and ``scan_clk`` may stop.
+In functional mode ``test_mode`` and ``scan_en`` must be 0 and ``scan_clk`` may stop. In shift
+mode every data port, the scan ports included, has 4.0 ns of input and output delay on scan_clk.
+
+1.5 Drive and load
+------------------
+
+Every input is specified as driven by a ``BUFx4_ASAP7_75t_L``, and every output drives 10 fF. The
+block meets a maximum transition of 200 ps and a maximum fanout of 32 on its nets.
 
 2. Ordered-set stream
 =====================
@@ -131,9 +138,11 @@ evaluated from it, with ``creq_ready`` held high.
 The host raises ``rp_req`` with ``rp_we``, ``rp_addr`` and ``rp_wdata`` and holds all four until it
 samples ``rp_ack`` high. ``rp_ack`` is 1 for exactly one reg_clk cycle, and ``rp_rdata`` is valid
 in that cycle (0 for a write). The block starts no transfer in the cycle in which ``rp_ack`` is 1;
-``rp_req`` sampled high in the next cycle starts the next transfer. ID and REG_ST answer in the
-second cycle after the request is sampled. Core addresses answer within 12 reg_clk cycles, unless
-a macro access waits for the sweep, which adds at most 4 core cycles.
+``rp_req`` sampled high in the next cycle starts the next transfer, so a host may hold ``rp_req``
+high and change the other inputs after the ack cycle. ``rp_ack`` rises at the first reg_clk edge
+that samples ``rp_req`` for ID, REG_ST and refused core addresses, and four or five edges later for
+core addresses, including macro accesses while the sweep runs. ``rp_rdata`` is 0 in every cycle
+without ``rp_ack``. ``rp_ack`` is 0 from the first reg_clk edge after ``reg_rst_n`` falls.
 
 4.2 Register map
 ----------------

@@ -53,15 +53,16 @@ with ``pipe_valid`` high, the lane appends to a bit queue, in line order: ``pipe
 of a block is ``pipe_data[7:0]`` of its beat k, symbol 2k+1 is ``pipe_data[15:8]``. A sync header
 of 2'b01 marks an ordered-set block and 2'b10 a data block.
 
-The queue is locked at the first ``pipe_sblk`` beat that follows a cycle with ``pipe_valid`` low,
-and is empty before that beat is appended. Each cycle, after the append, a locked lane whose queue
+The queue is locked at the first ``pipe_sblk`` beat that follows a cycle with ``pipe_valid`` low
+seen while unlocked, and is empty before that beat is appended. A locked queue stays locked at
+later block starts. Each cycle, after the append, a locked lane whose queue
 holds at least 16 bits emits the first 16 bits as the cycle's 16 UIs, each marked valid. Otherwise
 the cycle's 16 UIs are marked invalid, their decided bits are 0, and no bit leaves the queue. A
 queue that would exceed 40 bits is cleared and unlocked. The PHY drops ``pipe_valid`` for one cycle
 in every eight blocks, so a locked queue holds between 0 and 18 bits and never runs short.
 
 ``pipe_adc`` carries the samples of the sixteen UIs that the lane emits from the same cycle's
-input. Sample u is ``pipe_adc[6u+5:6u]``, a two's complement value from -32 to 31. UI 0 is the
+input. The samples of invalid UIs are captured unchanged and carry no meaning. Sample u is ``pipe_adc[6u+5:6u]``, a two's complement value from -32 to 31. UI 0 is the
 earliest on the line.
 
 2.2 Capture word and window
@@ -132,13 +133,15 @@ windows.
 3.1 TS1 decode
 --------------
 
-An ordered-set block whose symbol 0 is 1Eh is a TS1. From its symbols 6 to 9 the lane takes
+An ordered-set block whose symbol 0 is 1Eh is a TS1, taken at its eighth beat. From its symbols 6 to 9 the lane takes
 ec = s6[1:0], preset = s6[6:3], use_preset = s6[7], pre = s7[5:0], cursor = s8[5:0] and
 post = s9[5:0], packed as {post, cursor, pre, use_preset, preset, ec} (25 bits). When the previous
 transfer has been acknowledged, the lane loads the packed fields into a held register and flips
 ``ts1_tgl``. The core loads the fields when the synchronised toggle differs from its copy and
 flips ``ts1_ack_tgl``. A TS1 that completes while a transfer is still unacknowledged is dropped;
-the next TS1, 130 UI later, carries the same fields in normal training.
+the next TS1, 130 UI later, carries the same fields in normal training. While the core reset is
+seen in the lane, no transfer starts and a pending one is cleared. A lane reset returns
+``ts1_tgl`` to 0, and the core takes no TS1 from that change.
 
 3.2 Capture writer
 ------------------
@@ -147,7 +150,8 @@ A capture starts when the synchronised ``cap_start_tgl`` differs from the lane's
 then takes ``cap_slot`` (held stable by the core while the toggle is in flight) and writes the
 next 64 capture words, one each rx_clk cycle, to rows 64 x slot to 64 x slot + 63, whatever their
 valid flags. After the 64th write it flips ``cap_done_tgl``. A start that arrives during a window
-is ignored; the core never sends one (section 7).
+is ignored; the core never sends one (section 7). A window in progress stops without a done
+toggle when the core reset is seen in the lane.
 
 4. Elastic buffer
 =================
@@ -157,8 +161,8 @@ lane's rx_clk domain, its read pointer in core_clk. Both pointers are 5-bit Gray
 crossed through a two-stage ``rxeq_sync``. The read side offers the head entry with ``rvalid``
 and pops it on ``ren``. A write into a full FIFO is dropped. core_clk is at least 1.1247 times
 the fastest rx_clk, so a read side that pops whenever data is present never lets the FIFO fill.
-The deskew holds leading lanes by at most 8 beats plus the synchroniser latency, within the 16
-entries.
+The deskew holds a leading lane for at most 12 beats of a lagging lane (section 5.1), which covers
+8 beats of skew and the synchroniser latency within the 16 entries.
 
 5. Deskew and ordered-set stream
 ================================
@@ -169,20 +173,23 @@ entries.
 The lanes that take part are ``lane_on`` (section 7). While unaligned, each lane pops beats and
 drops them until its head entry starts a SKP block (sblk, sync 2'b01, data AAAAh) or an EIEOS
 block (sblk, sync 2'b01, data FF00h), and then holds there. When every lane that takes part holds
-at a start of the same kind, the deskew is aligned. If the kinds differ, or if 32 core cycles pass
-after the first lane holds without all lanes holding, every holding lane drops its head and the
-search starts again.
+at a start of the same kind, the deskew is aligned. If the kinds differ, or if a lane that does not
+hold drops 12 beats after the first lane holds, every holding lane drops its head and the search
+starts again. The limit counts beats, not cycles, so that it holds at both rates. It lies below the
+16 entries of a holding lane's elastic buffer, so that no beat is lost while a lane waits.
 
 While aligned, all lanes that take part are popped together, in cycles where every one has a
 beat. A SKP start on one lane without a SKP start on all of them pulses ``error`` and returns the
-deskew to unaligned. A change of ``lane_on`` does the same without the error pulse.
+deskew to unaligned; the mismatching beats are not popped, so the lanes at a SKP start can hold
+there. A change of ``lane_on`` does the same without the error pulse. Lanes that take no part are
+emptied continuously.
 
 5.2 Stream
 ----------
 
 Only ordered-set blocks popped while aligned reach ``os_``. A block contributes two symbols a beat.
 A SKP block (symbol 0 AAh) ends four symbols after its SKP_END symbol (E1h), so it is 8 to 24
-symbols long. Every other ordered set is 16 symbols. The symbols of a block are packed into output
+symbols long; a SKP without E1h ends at 24 symbols. Every other ordered set is 16 symbols. The symbols of a block are packed into output
 beats of up to 16 symbols: symbol j of a beat in ``os_data[8j+7:8j]``, unused symbols 0,
 ``os_nsym`` the count, ``os_last`` on the block's last beat, ``os_lane`` the lane. A block of 20 or
 24 symbols takes two beats.
@@ -195,7 +202,9 @@ back-to-back TS1s at 16 GT/s. The sixteen SKP beats are complete together, and t
 complete 130 UI (9.1 core cycles) later, when lanes 5 to 7 still hold both SKP beats. Those lanes
 then hold three beats, the most that occurs; the stream drains the backlog by 1.1 beats in every
 TS1 period after that. A beat that finds its
-lane's buffer full is dropped and pulses ``error``.
+lane's buffer full is dropped and pulses ``error``, and the rest of its ordered set is dropped too,
+so that a set never leaves in part. A beat may enter a full buffer in the cycle in which one
+leaves it.
 
 6. Capture read and engines
 ===========================
@@ -218,7 +227,14 @@ R3     32-bit broadcast register, UI 4j to 4j+3 in cycle j of each word
 ``bc_data[8i+7:8i]`` is UI 4j+i of the word. ``bc_first`` marks the first beat of a pass and
 ``bc_last`` its 256th. A new pass may start with ``pass_start`` in any cycle where ``pass_ready``
 is high; passes then follow each other with no idle beat. Register-port reads of the capture
-macros use R0 cycles that the pass leaves free (three in four).
+macros use R0 cycles that the pass leaves free (three in four). One address register drives the
+read address of all sixteen capture macros; only the enable of the lane read is high.
+
+From an idle unit, ``bc_first`` comes five cycles after ``pass_start``. A pass accepted while
+another runs waits in a one-deep queue, and its ``bc_first`` follows the running pass's
+``bc_last`` in the next cycle. ``pass_ready`` is low from the cycle after a pass is accepted
+through the cycle in which that pass's ``bc_first`` is high. A register read of a capture macro
+answers five core cycles after the request, or six when it meets a pass read.
 
 6.2 Engine arithmetic
 ---------------------
@@ -249,12 +265,18 @@ E4     minimum of the beat's ones and maximum of its zeros, with seen bits
 E5     running accumulators, one compare-select each
 =====  ============================================================================
 
-The setting of the next pass is loaded into shadow registers with ``set_load`` during the
-current pass. The pass-start flag travels with the data: the coefficients switch at E1 and the
+The setting of the next pass is loaded into shadow registers with ``set_load`` in any cycle from
+the current pass's ``bc_first`` to one cycle before the next pass's ``bc_first``, in particular in
+any cycle where ``pass_ready`` is high. The engine takes the shadow setting as the ``bc_first``
+beat enters E0. The pass-start flag travels with the data: the coefficients switch at E1 and the
 DFE tap at E3 when the flag reaches them, and the accumulators clear at E5, so passes run back
 to back without mixing settings. The history and valid flags are carried across beats and
 words but never across passes. ``res_valid`` pulses once when the pass's last beat has left E5,
-with ``res_height`` and ``res_empty``, for an engine whose ``set_active`` was 1 at the load.
+with ``res_height`` and ``res_empty``, for an engine whose ``set_active`` was 1 at the load. It is
+high in the seventh cycle after ``bc_last``, and the result holds until the next ``res_valid``.
+The multipliers use radix-8 Booth digits of the sample, with three times the coefficient formed
+when the setting is taken. The UI history comes from the previous cycle's beat, since the beats of
+a pass arrive without gaps.
 
 7. Training control
 ===================
@@ -278,13 +300,18 @@ evaluation is running or waiting, and at least one lane is on. Every other reque
 counted in REFUSED. Lanes that are still busy with an abandoned window are left out of the idle
 test.
 
+A ``trn_cap_req`` cycle and a CTRL write in the same core cycle are two requests; at most one is
+accepted. The first capture after a core reset writes slot 0.
+
 On acceptance the slot toggles, ``trn_eq_phase`` and ``trn_rate`` are recorded, and each lane that
 is on and not busy gets a start toggle and becomes busy. A lane leaves busy when its done toggle
 arrives or when it drops out of ``lane_up``. The controller waits for the done toggles of the
 started lanes, at most 160 core cycles at 16 GT/s (``trn_rate`` 1) or 320 at 8 GT/s. A lane whose
 window is not done by then is abandoned: it stays busy, receives no new start, and its late done
-toggle is discarded. A lane that is on but still busy from an earlier capture is reported as
-abandoned in this capture too. The evaluation then starts for the lanes whose windows are done.
+toggle is discarded. A lane that drops out of ``lane_up`` during the wait is abandoned at once. A
+lane that is on but still busy from an earlier capture is reported as
+abandoned in this capture too. The evaluation then starts for the lanes whose windows are done. STATUS bit 17 and ABAND change
+when the wait ends. A lane whose window was done before its reset is still evaluated.
 
 7.3 Sweep
 ---------
@@ -292,15 +319,19 @@ abandoned in this capture too. The evaluation then starts for the lanes whose wi
 Lanes are handled in ascending order. An abandoned lane gets a request of kind 3 at once. An
 evaluated lane takes P passes. In pass p, engine e evaluates setting s = pN + e; engines with
 s >= 28 are idle in that pass, write no result and take no part in the choice. The settings of
-pass p+1 are read and loaded into the engines' shadow registers during pass p. Each eye height is
+pass p+1 are read and loaded into the engines' shadow registers during pass p: two rows an engine,
+two cycles apart, four cycles an engine, idle engines too (loaded with ``set_active`` 0). At most
+two passes are started and not yet logged; while a request waits for ``creq_ready`` the sweep
+stops starting passes once two are pending, so that no result is lost. Each eye height is
 written to the result macro during the next pass or after the lane's last pass.
 
 After the last pass the best setting is the highest non-empty height, the lowest index on a tie.
 With no non-empty height the request is of kind 2. Otherwise it is of kind 1 (final
 coefficients) if the best height is at least THRESHOLD, else of kind 0 (preset request).
 ``creq_valid`` stays high until ``creq_ready``. The next lane's passes run while a request waits,
-but its request waits until the previous one has been taken. The evaluation ends when the last
-lane's request has been taken.
+but its request waits until the previous one has been taken. A lane's result rows are all written
+before its request is presented, and one cycle separates consecutive requests. The evaluation ends
+when the last lane's request has been taken.
 
 7.4 Turnaround
 --------------
@@ -335,9 +366,18 @@ Address         Name    Access  Contents
                                 [0] upper 32 bits of the 64-bit macro word
 ==============  ======  ======  ===========================================================
 
-Reads of other addresses return 0 and writes to them are ignored. While the core is down (in
-reset, or not yet acknowledged after one), the reg_clk side answers every core address at once
-with ``rp_rdata`` 0, drops a write and sets REG_ST bit 1.
+Reads of other addresses return 0 and writes to them are ignored; unused bits read 0. THRESH reads
+back as bits [16:0] without sign extension. TS1_i and REQ_i read 0 until their first load after a
+core reset. Every address other than 0000h and 0001h is a core address.
+
+The core is down while its reset is seen in the reg_clk domain and until it is admitted again. The
+reg_clk side drives an alive level; the core returns a copy, held low in its reset; the reg_clk side
+admits the core after seeing the copy low and then high. REG_ST bit 0 reads 1 while the core is
+down. A core address accessed while the core is down is answered in the first cycle with
+``rp_rdata`` 0; a write is dropped and REG_ST bit 1 is set. A transfer in flight when the core goes
+down completes the same way. After a reg reset alone, a core access waits about five reg_clk
+cycles for the core to be admitted again. A reg reset seen in the core drops an access that has not
+yet reached a macro or the capture read.
 
 The sweep has priority on the settings and result macros. A register access to a macro takes the
 first core cycle in which the sweep does not use it; the sweep never uses a macro in two
@@ -359,7 +399,9 @@ reg_clk         10 ns       board controller
 scan_clk        10 ns       tester, shift mode only
 ==============  ==========  ============================================================
 
-All functional clocks are asynchronous to each other. At 8 GT/s rx_clk runs at 500 MHz under the
+Setup uncertainty is 27 ps on core_clk and 30 ps on rx_clk; hold uncertainty is 8 ps on every
+clock. reg_clk and scan_clk take 20 ps of setup uncertainty, since a zero figure is not a usable
+constraint. All functional clocks are asynchronous to each other. At 8 GT/s rx_clk runs at 500 MHz under the
 same constraints. ``rxeq_clk_mux`` at each of the ten clock roots selects scan_clk when
 ``test_mode`` is 1.
 
@@ -379,6 +421,7 @@ ts1_ack_tgl                      core_clk       rx_clk<i>        toggle
 core_alive, lane_alive           both           both             level
 register request, address, data  reg_clk        core_clk         toggle, fields held
 register acknowledge, read data  core_clk       reg_clk          toggle, data held
+core admission (alive, reply)    both           both             level
 partner resets                   reset inputs   every partner    level, two-stage sync
 ===============================  =============  ===============  ===============================
 
