@@ -147,7 +147,12 @@
       "+test=workload",
       "+test=empty",
       "+test=rate8",
-      "+test=deskew"
+      "+test=deskew",
+      "+test=resets",
+      "+test=reset_lengths",
+      "+test=stopped_clock",
+      "+test=requests",
+      "+test=regs_sweep"
     ],
     "timescale": "1ns/1ps"
   },

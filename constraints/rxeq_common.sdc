@@ -17,6 +17,23 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 # About 40 um of wire and one input of the receiving block
 set_load 10 [all_outputs]
 
+# Register query
+# Synthesis names a flop's output inverter after the flop, so name patterns meet both; the
+# exceptions below must end on the registers alone.
+proc registers_only {cells} {
+  set register_names {}
+  foreach register [all_registers -cells] {
+    dict set register_names [get_full_name $register] 1
+  }
+  set found {}
+  foreach cell $cells {
+    if {[dict exists $register_names [get_full_name $cell]]} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay

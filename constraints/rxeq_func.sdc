@@ -80,8 +80,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # Each reset is asserted asynchronously. It reaches its own domain's reset synchroniser and a
 # two-stage synchroniser in every partner domain, each bounded by one period of that domain.
 set reset_ports [get_ports {core_rst_n reg_rst_n rx_rst_n*}]
-set core_reset_cells [get_cells {u_core_rst_sync.* u_reg_rst_in_core.stage1* g_lane*.u_lane_rst_in_core.stage1*}]
-set reg_reset_cells  [get_cells {u_reg_rst_sync.* u_core_rst_in_reg.stage1*}]
+set core_reset_cells [registers_only [get_cells {u_core_rst_sync.* u_reg_rst_in_core.stage1* g_lane*.u_lane_rst_in_core.stage1*}]]
+set reg_reset_cells  [registers_only [get_cells {u_reg_rst_sync.* u_core_rst_in_reg.stage1*}]]
 
 # Asynchronous resets into the core domain, bounded by one core period
 set_max_delay 888.9 -ignore_clock_latency -from $reset_ports -to $core_reset_cells
@@ -94,7 +94,7 @@ set_max_delay 10000 -ignore_clock_latency -from $reset_ports -to $reg_reset_cell
 set_false_path -hold -from $reset_ports -to $reg_reset_cells
 
 foreach lane {0 1 2 3 4 5 6 7} {
-  set lane_reset_cells [get_cells "g_lane\[$lane\].u_rx_rst_sync.* g_lane\[$lane\].u_core_rst_in_lane.stage1*"]
+  set lane_reset_cells [registers_only [get_cells "g_lane\[$lane\].u_rx_rst_sync.* g_lane\[$lane\].u_core_rst_in_lane.stage1*"]]
   # Asynchronous resets into a lane, bounded by one rx_clk period
   set_max_delay 999.7 -ignore_clock_latency -from $reset_ports -to $lane_reset_cells
   # Reset release is timed by the synchronisers, so no hold check applies
@@ -129,7 +129,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # Gray pointers
 # The first stages of the elastic buffers' pointer synchronisers: 8 lanes, 2 pointers, 5 bits.
 # The count fails loudly if synthesis renamed the registers or the buffer changed.
-set gray_first_stages [get_cells -hierarchical g_lane*.u_ebuf.*.stage1*]
+set gray_first_stages [registers_only [get_cells -hierarchical g_lane*.u_ebuf.*.stage1*]]
 if {[llength $gray_first_stages] != 80} {
   error "rxeq_func.sdc: found [llength $gray_first_stages] Gray pointer first stages, expected 80; synthesis must keep register names"
 }

@@ -37,7 +37,7 @@ set_output_delay {*}$outside -min 0    $data_outputs
 # Reset inputs
 # Each reset is asserted asynchronously. Its synchronisers run on scan_clk in this mode.
 set reset_ports [get_ports {core_rst_n reg_rst_n rx_rst_n*}]
-set reset_cells [get_cells {*rst_sync.* *_rst_in_*.stage1*}]
+set reset_cells [registers_only [get_cells {*rst_sync.* *_rst_in_*.stage1*}]]
 
 # Asynchronous resets, bounded by one scan_clk period
 set_max_delay 10000 -ignore_clock_latency -from $reset_ports -to $reset_cells

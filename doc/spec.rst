@@ -527,3 +527,34 @@ M1 and M2 rails carry the cells. Straps on M5 and M6 cross the die and the macro
 pins lie on M4, and the block's supply pins lie on the top strap layer. Static drop is at most 3%
 per rail with 1.2 mW per capture macro and 0.6 mW per single-port macro. Flops and clock buffers
 are LVT, other logic RVT, and SLVT serves only where timing needs it, at most 35% of cells.
+
+12. Sizing
+==========
+
+The cell counts below come from the first full synthesis (``make synth``, yosys mapping to ASAP7
+LVT before scan insertion and placement), at NUM_ENGINES = 4. The plan's estimates are given
+beside them.
+
+==============================  ========  ============  ==============================================
+Unit                            Cells     Plan          Note
+==============================  ========  ============  ==============================================
+lane front ends and elastic     16,599    16,000        about 2,075 a lane, synchronisers included
+buffers, x8
+engines, x4                     19,508    28,000        4,877 an engine
+deskew                          10,738    (control)     4,096 flops of output buffers: four 128-bit
+                                                        beats a lane (section 5.2)
+capture read                     3,592    (control)     1,024 flops of per-lane R1 registers
+register port                    3,369    (control)
+sweep and training control       2,395    (control)
+top-level synchronisers, muxes,    140                  the 18 macros count one cell each
+ties and macros
+total                           56,341    50,000
+==============================  ========  ============  ==============================================
+
+The control and register port come to 20,094 cells against the plan's 6,000. The difference is
+storage that the plan's review added or the plan's pipelines imply: the deskew output buffers of
+three complete beats a lane plus the beat being assembled, and the capture read's per-lane
+registers. The engines are smaller than planned. NUM_ENGINES is set to 4, the bottom of its range,
+since every larger count moves the total further from 50,000 (about 4,900 cells an engine). The
+planned size is corrected to about 56,000 cells after synthesis; the placed count, with scan flops,
+taps and repair buffers, is given in the run record.

@@ -31,6 +31,7 @@
   localparam int RESULT_SETTLE     = 64;
   localparam int  REQUEST_DEADLINE  = 20000;
   localparam real WATCHDOG_NS      = 60000.0;
+  localparam int  CREQ_LOG         = 64;
 
   // Window pieces read back through CAPTURE addresses: row in the slot, high macro, upper half
   localparam int PIECE_ROW   [KEY_PIECES] = '{0, 63, 0, 0, 0, 63, 32, 32};
@@ -135,11 +136,18 @@
     $finish;
   endtask
 
+  // A run sets its own limit before it starts
+  real watchdog_ns = WATCHDOG_NS;
+
   initial begin
-    #(WATCHDOG_NS);
-    $display("ERROR watchdog: run %s still busy at %0.3f ns", test_name, $realtime);
-    $display("BENCH FAIL");
-    $finish;
+    forever begin
+      #100.0;
+      if ($realtime >= watchdog_ns) begin
+        $display("ERROR watchdog: run %s still busy at %0.3f ns", test_name, $realtime);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -150,6 +158,7 @@
   real    rx_period_ns [8] = '{default: 1.0};
   real    rx_phase_ns  [8] = '{default: 0.0};
   bit     rx_clk_run   [8] = '{default: 1'b1};
+  int     rx_skipped   [8] = '{default: 0};
   longint core_cycle = 0;
 
   // Edges are placed at absolute multiples of the half period, so the mean period is exact
@@ -189,8 +198,11 @@
       forever begin
         edge_count++;
         #(start + edge_count * rx_period_ns[lane] / 2.0 - $realtime);
+        // The line goes on while a recovered clock stops, so its beats are lost, not delayed
         if (rx_clk_run[lane]) begin
           rx_clk[lane] = ~rx_clk[lane];
+        end else if (edge_count % 2 == 1) begin
+          rx_skipped[lane]++;
         end
       end
     end
@@ -234,7 +246,8 @@
       end
       rx_edge[lane] <= rx_edge[lane] + 1;
       if (case_period[lane] > 0) begin
-        stream_index[lane] <= (stream_index[lane] + 1) % case_period[lane];
+        stream_index[lane] <= (stream_index[lane] + 1 + rx_skipped[lane]) % case_period[lane];
+        rx_skipped[lane] = 0;
       end
     end
   end
@@ -247,6 +260,7 @@
 
   longint reg_cycle = 0;
   longint reg_last_ack = -1;
+  int     reg_latency = 0;
 
   always @(posedge reg_clk) begin
     reg_cycle <= reg_cycle + 1;
@@ -278,6 +292,7 @@
       end
     end while (rp_ack !== 1'b1);
     rdata = rp_rdata;
+    reg_latency = waited - 1;
     rp_req <= 1'b0;
     if (we && rdata !== 32'h0) begin
       fail($sformatf("write to %04h acknowledged with rp_rdata %08h", addr, rdata));
@@ -307,25 +322,30 @@
   // Coefficient requests
   // --------------------------------------------------------------------------
   bit          random_ready = 1'b0;
+  bit          hold_ready = 1'b0;
   bit          creq_pending = 1'b0;
   logic [31:0] creq_held = '0;
   real         creq_seen_time = 0.0;
   int          creq_taken = 0;
-  logic [31:0] creq_taken_data [16];
-  real         creq_taken_seen [16];
+  logic [31:0] creq_taken_data  [CREQ_LOG];
+  real         creq_taken_seen  [CREQ_LOG];
+  longint      creq_taken_cycle [CREQ_LOG];
+  int          creq_waited = 0;
 
   initial begin
-    for (int k = 0; k < 16; k++) begin
-      creq_taken_data[k] = '0;
-      creq_taken_seen[k] = 0.0;
+    for (int k = 0; k < CREQ_LOG; k++) begin
+      creq_taken_data[k]  = '0;
+      creq_taken_seen[k]  = 0.0;
+      creq_taken_cycle[k] = 0;
     end
   end
 
+  // A core reset clears a waiting request, so the wait is forgotten with it
   always @(posedge core_clk) begin
     if (core_rst_n) begin
-      creq_ready <= random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
+      creq_ready <= hold_ready ? 1'b0 : random_ready ? ($urandom_range(0, 3) != 0) : 1'b1;
     end
-    if (!monitors_on) begin
+    if (!monitors_on || core_rst_n !== 1'b1) begin
       creq_pending = 1'b0;
     end else if (creq_valid === 1'b1) begin
       if (!creq_pending) begin
@@ -335,11 +355,13 @@
       end else if (creq_data !== creq_held) begin
         fail($sformatf("creq_data changed from %08h to %08h while waiting for creq_ready", creq_held, creq_data));
       end
+      if (!creq_ready) begin
+        creq_waited++;
+      end
       if (creq_ready) begin
-        if (creq_taken < 16) begin
-          creq_taken_data[creq_taken] = creq_data;
-          creq_taken_seen[creq_taken] = creq_seen_time;
-        end
+        creq_taken_data[creq_taken % CREQ_LOG]  = creq_data;
+        creq_taken_seen[creq_taken % CREQ_LOG]  = creq_seen_time;
+        creq_taken_cycle[creq_taken % CREQ_LOG] = core_cycle;
         $display("request %0d: creq_data %08h first seen at %0.3f ns, taken at %0.3f ns", creq_taken, creq_data,
                  creq_seen_time, $realtime);
         creq_taken++;
@@ -364,6 +386,7 @@
   int     os_sets_max = 0;
   longint os_set_cycle [64] = '{default: 0};
   int     os_beats_seen = 0;
+  bit     os_midstream = 1'b0;
 
   function automatic int os_set_ordinal(input int lane, input int entry);
     int ordinal = 0;
@@ -400,6 +423,24 @@
       fail($sformatf("os_ beat of lane %0d, which is not on", lane));
       return;
     end
+    if (!os_started[lane] && os_midstream) begin
+      found = -1;
+      for (int k = 0; k < os_count[lane]; k++) begin
+        if (os_mem[lane * OS_BEATS_MAX + k][134] && os_mem[lane * OS_BEATS_MAX + k][133:0] == beat) begin
+          if (found >= 0) begin
+            fail($sformatf("os_ beat of lane %0d matches two ordered sets of its stream", lane));
+          end
+          found = k;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("first os_ beat of lane %0d after a disturbance is no ordered set of its stream: last %0d nsym %0d data %032h",
+                       lane, beat[133], beat[132:128], beat[127:0]));
+        return;
+      end
+      os_started[lane] = 1'b1;
+      os_pointer[lane] = found;
+    end
     if (!os_started[lane]) begin
       found = -1;
       for (int k = 0; k < os_count[lane]; k++) begin
@@ -433,10 +474,11 @@
     if (beat[133]) begin
       os_open_lane = -1;
       os_sets[lane]++;
-      if (os_sets[lane] > os_sets_max) begin
+      // After a disturbance the lanes start at different sets, so their spread is not judged
+      if (!os_midstream && os_sets[lane] > os_sets_max) begin
         os_sets_max = os_sets[lane];
         os_set_cycle[os_sets[lane] % 64] = core_cycle;
-      end else if (core_cycle - os_set_cycle[os_sets[lane] % 64] > OS_LANE_SPREAD) begin
+      end else if (!os_midstream && core_cycle - os_set_cycle[os_sets[lane] % 64] > OS_LANE_SPREAD) begin
         fail($sformatf("lane %0d sent its ordered set %0d %0d core cycles after the first lane", lane,
                        os_sets[lane], core_cycle - os_set_cycle[os_sets[lane] % 64]));
       end
@@ -798,6 +840,954 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // Resets, stopped clocks, collisions and the register port
+  // --------------------------------------------------------------------------
+  localparam real CORE_RESET_NS    = 100.0;
+  localparam real REG_RESET_NS     = 50.0;
+  localparam real LANE_RESET_NS    = 20.0;
+  localparam int  REG_LOCAL_CYCLES = 2;
+  localparam int  REG_CORE_CYCLES  = 12;
+  localparam int  REG_MACRO_CYCLES = 13;
+  localparam int  PASS_CYCLES      = 7 * 256;
+  localparam int  READY_HOLD       = 8000;
+  localparam int  OS_SETTLE        = 1500;
+
+  localparam logic [15:0] ADDR_REG_ST = 16'h0001;
+  localparam logic [31:0] ID_VALUE    = 32'h52584551;
+
+  int core_reset_edges = 0;
+  int reg_reset_edges  = 0;
+
+  // An asynchronous reset reaches the output registers at the next edge of their clock
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b0) begin
+      core_reset_edges++;
+      if (core_reset_edges > 2 && (os_valid !== 1'b0 || creq_valid !== 1'b0)) begin
+        fail($sformatf("os_valid %b, creq_valid %b during a core reset", os_valid, creq_valid));
+      end
+    end else begin
+      core_reset_edges = 0;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n === 1'b0) begin
+      reg_reset_edges++;
+      if (reg_reset_edges > 2 && rp_ack !== 1'b0) begin
+        fail($sformatf("rp_ack %b during a register port reset", rp_ack));
+      end
+    end else begin
+      reg_reset_edges = 0;
+    end
+  end
+
+  function automatic logic [31:0] abandoned_request(input int lane);
+    return {3'(lane), 2'd3, 5'd31, 22'd0};
+  endfunction
+
+  // os_ beats are not judged while lanes drop out or stall; afterwards each lane may resume
+  // at any ordered set of its stream and is then followed set by set
+  task automatic os_pause();
+    os_check_on = 1'b0;
+  endtask
+
+  task automatic os_resume(input logic [7:0] lanes);
+    for (int lane = 0; lane < 8; lane++) begin
+      os_started[lane] = 1'b0;
+      os_sets[lane] = 0;
+    end
+    os_open_lane = -1;
+    os_start_set = -1;
+    os_sets_max = 0;
+    os_midstream = 1'b1;
+    case_lane_on = lanes;
+    os_check_on = 1'b1;
+  endtask
+
+  task automatic os_expect_sets(input logic [7:0] lanes, input int min_sets);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lanes[lane] && os_sets[lane] < min_sets) begin
+        fail($sformatf("lane %0d sent %0d ordered sets on os_ since the last check, expected at least %0d", lane,
+                       os_sets[lane], min_sets));
+      end
+      checks++;
+    end
+  endtask
+
+  task automatic reg_expect_latency(input int cycles, input int limit, input string name);
+    checks++;
+    if (cycles > limit) begin
+      fail($sformatf("%s answered %0d reg_clk cycles after the request was sampled, limit %0d", name, cycles, limit));
+    end
+  endtask
+
+  // The request is raised at once, not at the next reg_clk edge, so that the first edge
+  // after a release samples it
+  task automatic reg_read_at_once(input logic [15:0] addr, output logic [31:0] rdata);
+    int waited;
+    rp_req   = 1'b1;
+    rp_we    = 1'b0;
+    rp_addr  = addr;
+    rp_wdata = 32'h0;
+    waited   = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (rp_ack !== 1'b1 && waited <= REG_ACK_CYCLES + 2);
+    if (rp_ack !== 1'b1) begin
+      fail($sformatf("no rp_ack for a read of %04h raised at a release", addr));
+    end
+    rdata = rp_rdata;
+    rp_req <= 1'b0;
+  endtask
+
+  task automatic wait_core_up();
+    logic [31:0] reg_status;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      reg_read(ADDR_REG_ST, reg_status);
+      if (reg_status[0] === 1'b0) begin
+        return;
+      end
+    end
+    fail("REG_ST bit 0 (core down) still set 100 reads after the core reset");
+    finish_run();
+  endtask
+
+  // After a core reset: every lane admitted again, the core's registers at their reset values
+  task automatic core_recover(input logic [7:0] lanes, input bit any_refused);
+    wait_core_up();
+    wait_lanes_up(lanes);
+    reg_expect(ADDR_THRESH, 32'h0001FFFF, 32'h0, "THRESH after a core reset");
+    reg_expect(ADDR_ABAND, 32'h000000FF, 32'h0, "ABAND after a core reset");
+    reg_expect(ADDR_STATUS, 32'h00010000, 32'h0, "STATUS busy after a core reset");
+    if (!any_refused) begin
+      reg_expect(ADDR_REFUSED, 32'h0000FFFF, 32'h0, "REFUSED after a core reset");
+    end
+    reg_write(ADDR_THRESH, 32'(case_threshold));
+    reg_write(ADDR_REG_ST, 32'h2);
+  endtask
+
+  task automatic pulse_core_reset(input real length_ns);
+    os_pause();
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_lane_reset(input int lane, input real length_ns);
+    rx_rst_n[lane] = 1'b0;
+    #(length_ns);
+    rx_rst_n[lane] = 1'b1;
+  endtask
+
+  task automatic setup_workload(input real watchdog);
+    watchdog_ns = watchdog;
+    load_case("workload");
+    start_and_reset();
+    trn_rate     <= case_rate[0];
+    trn_eq_phase <= 2'd1;
+    reg_expect(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+    wait_lanes_up(8'hFF);
+    write_settings(56);
+    reg_write(ADDR_THRESH, 32'(case_threshold));
+    switch_lanes_on(8'hFF);
+    wait_core_cycles(600);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Capture and evaluation with abandoned lanes
+  // --------------------------------------------------------------------------
+  int capture_base = 0;
+
+  // trn_cap_req changes at falling edges: the design's clock passes the root clock select, so
+  // a change at the rising edge itself would race with its registers
+  task automatic pulse_trn_request(input int cycles);
+    @(negedge core_clk);
+    trn_cap_req = 1'b1;
+    repeat (cycles) @(negedge core_clk);
+    trn_cap_req = 1'b0;
+  endtask
+
+  task automatic send_capture_request(input bit by_register);
+    capture_base = creq_taken;
+    if (by_register) begin
+      reg_write(ADDR_CTRL, 32'h1);
+    end
+    request_cycle = core_cycle;
+    request_time = $realtime;
+    if (!by_register) begin
+      pulse_trn_request(1);
+    end
+  endtask
+
+  // Lanes in abandoned must get kind 3; every other lane in lanes is checked against the
+  // model for the window start that the capture macros show
+  task automatic finish_capture(input logic [7:0] lanes, input logic [7:0] abandoned, input int refused,
+                                input bit results);
+    logic [31:0] status;
+    logic [31:0] want;
+    bit          slot;
+    int          order [$];
+    int          count;
+
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lanes[lane]) begin
+        order.push_back(lane);
+      end
+    end
+    count = order.size();
+    while (core_cycle < request_cycle + (case_rate ? 200 : 380)) begin
+      @(posedge core_clk);
+    end
+    reg_read(ADDR_STATUS, status);
+    slot = status[17];
+    checks++;
+    if (status[15:8] !== (status[7:0] & trn_lane_en) || status[19:18] !== trn_eq_phase || status[20] !== trn_rate) begin
+      fail($sformatf("STATUS %08h after the capture: lane_on, phase or rate wrong", status));
+    end
+    foreach (order[i]) begin
+      window_start[order[i]] = -1;
+      if (!abandoned[order[i]]) begin
+        find_window(order[i], slot);
+      end
+    end
+
+    foreach (order[i]) begin
+      while (creq_taken - capture_base <= i && core_cycle < request_cycle + REQUEST_DEADLINE) begin
+        @(posedge core_clk);
+      end
+      if (creq_taken - capture_base <= i) begin
+        fail($sformatf("no request for lane %0d within %0d core cycles of the capture request", order[i],
+                       REQUEST_DEADLINE));
+        finish_run();
+      end
+      if (results && !abandoned[order[i]] && window_start[order[i]] >= 0) begin
+        wait_core_cycles(RESULT_SETTLE);
+        check_results(order[i], 1'b0);
+      end
+    end
+    wait_core_cycles(100);
+
+    checks++;
+    if (creq_taken - capture_base != count) begin
+      fail($sformatf("%0d coefficient requests, expected %0d", creq_taken - capture_base, count));
+    end
+    foreach (order[i]) begin
+      if (abandoned[order[i]]) begin
+        want = abandoned_request(order[i]);
+      end else if (window_start[order[i]] >= 0) begin
+        want = expected_word(order[i], window_start[order[i]], REC_CREQ);
+      end else begin
+        continue;
+      end
+      checks++;
+      if (creq_taken_data[(capture_base + i) % CREQ_LOG] !== want) begin
+        fail($sformatf("request %0d: creq_data %08h, expected %08h for lane %0d (window start %0d)", i,
+                       creq_taken_data[(capture_base + i) % CREQ_LOG], want, order[i], window_start[order[i]]));
+      end
+      reg_expect(ADDR_REQ + 16'(order[i]), 32'hFFFFFFFF, want, $sformatf("REQ_%0d", order[i]));
+    end
+    reg_expect(ADDR_ABAND, 32'h000000FF, 32'(abandoned), "ABAND");
+    reg_expect(ADDR_REFUSED, 32'h0000FFFF, 32'(refused), "REFUSED");
+    reg_expect(ADDR_STATUS, 32'h00010000, 32'h0, "STATUS busy");
+  endtask
+
+  task automatic expect_no_request(input int cycles, input string when);
+    int taken;
+    taken = creq_taken;
+    wait_core_cycles(cycles);
+    checks++;
+    if (creq_taken != taken || creq_valid === 1'b1) begin
+      fail($sformatf("a coefficient request appeared %s", when));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run resets: each reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+  bit reg_traffic_on   = 1'b0;
+  bit reg_traffic_busy = 1'b0;
+
+  // Reads whose values do not change, beside the run's own accesses
+  task automatic reg_traffic();
+    reg_traffic_busy = 1'b1;
+    while (reg_traffic_on) begin
+      reg_expect(ADDR_THRESH, 32'h0001FFFF, 32'(case_threshold), "THRESH during traffic");
+      reg_expect(ADDR_TS1 + 16'(core_cycle % 8), 32'h81FFFFFF, param_mem[24 + int'(core_cycle % 8)], "TS1 during traffic");
+    end
+    reg_traffic_busy = 1'b0;
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] got;
+    logic [31:0] refused;
+
+    setup_workload(90000.0);
+
+    // Each lane reset alone and a register port reset, while the sweep runs
+    send_capture_request(1'b0);
+    wait_core_cycles(400);
+    os_pause();
+    reg_traffic_on = 1'b1;
+    fork
+      reg_traffic();
+    join_none
+    for (int lane = 0; lane < 8; lane++) begin
+      pulse_lane_reset(lane, 30.0);
+      wait_core_cycles(1200);
+    end
+    reg_traffic_on = 1'b0;
+    wait (!reg_traffic_busy);
+    reg_reset_in_access(35.3, 1'b1, 80.0);
+    wait_core_cycles(OS_SETTLE);
+    os_resume(8'hFF);
+    finish_capture(8'hFF, 8'h00, 0, 1'b1);
+    os_expect_sets(8'hFF, 4);
+    reg_expect(ADDR_DSKERR, 32'h0000FFFF, 32'h0, "DSKERR after lane resets");
+
+    // Lane 5 reset during its window: abandoned, the others evaluated
+    os_pause();
+    send_capture_request(1'b0);
+    #30.0;
+    pulse_lane_reset(5, 30.0);
+    wait_core_cycles(200);
+    reg_read(ADDR_STATUS, got);
+    for (int lane = 0; lane < 5; lane++) begin
+      find_window(lane, got[17]);
+    end
+    while (creq_taken - capture_base < 6) begin
+      @(posedge core_clk);
+    end
+    hold_ready = 1'b1;
+    for (int lane = 0; lane < 6; lane++) begin
+      checks++;
+      if (creq_taken_data[(capture_base + lane) % CREQ_LOG] !==
+          (lane == 5 ? abandoned_request(5) : expected_word(lane, window_start[lane], REC_CREQ))) begin
+        fail($sformatf("lane 5 reset in its window: request %0d %08h, expected %08h", lane,
+                       creq_taken_data[(capture_base + lane) % CREQ_LOG],
+                       lane == 5 ? abandoned_request(5) : expected_word(lane, window_start[lane], REC_CREQ)));
+      end
+    end
+    reg_expect(ADDR_ABAND, 32'h000000FF, 32'h20, "ABAND after lane 5 reset in its window");
+
+    // Core reset while lane 6's request waits for creq_ready
+    wait (creq_valid === 1'b1);
+    wait_core_cycles(20);
+    fork
+      pulse_core_reset(400.0);
+      begin
+        #150.0;
+        reg_read(ADDR_THRESH, got);
+        checks++;
+        if (got !== 32'h0) begin
+          fail($sformatf("THRESH read while the core is down returned %08h", got));
+        end
+        reg_expect_latency(reg_latency, REG_LOCAL_CYCLES, "THRESH while the core is down");
+        reg_write(ADDR_THRESH, 32'h155);
+        reg_expect(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "ID while the core is down");
+        reg_expect(ADDR_REG_ST, 32'h3, 32'h3, "REG_ST while the core is down");
+      end
+    join
+    hold_ready = 1'b0;
+
+    // First cycle after the release: a capture request and a register access
+    trn_cap_req = 1'b1;
+    fork
+      begin
+        @(negedge core_clk);
+        trn_cap_req = 1'b0;
+      end
+      reg_read_at_once(ADDR_THRESH, got);
+    join
+    checks++;
+    if (got !== 32'h0) begin
+      fail($sformatf("THRESH read in the first reg_clk cycle after the core reset returned %08h", got));
+    end
+    expect_no_request(400, "after a core reset that cleared a waiting request");
+    reg_read(ADDR_REFUSED, refused);
+    checks++;
+    if (refused > 1) begin
+      fail($sformatf("REFUSED %0d after one capture request in the first cycle after a core reset", refused));
+    end
+    core_recover(8'hFF, 1'b1);
+    os_resume(8'hFF);
+
+    // Core reset during the window writes
+    send_capture_request(1'b0);
+    #40.0;
+    pulse_core_reset(150.0);
+    expect_no_request(300, "after a core reset during a capture");
+    core_recover(8'hFF, 1'b0);
+    os_resume(8'hFF);
+    wait_core_cycles(OS_SETTLE);
+    os_expect_sets(8'hFF, 4);
+
+    // A capture request in the first core cycle after a lane reset: the lane is not on yet
+    os_pause();
+    rx_rst_n[2] = 1'b0;
+    #25.0;
+    @(negedge core_clk);
+    rx_rst_n[2] = 1'b1;
+    capture_base = creq_taken;
+    request_cycle = core_cycle;
+    trn_cap_req = 1'b1;
+    @(negedge core_clk);
+    trn_cap_req = 1'b0;
+    wait_core_cycles(200);
+    reg_read(ADDR_STATUS, got);
+    reg_expect(ADDR_REFUSED, 32'h0000FFFF, 32'h0, "REFUSED after a request in the first cycle after a lane reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != 2) begin
+        find_window(lane, got[17]);
+      end
+    end
+
+    // Lanes 0, 1 and 3 come first; lane 2 was not on at the request
+    while (creq_taken - capture_base < 3 && core_cycle < request_cycle + REQUEST_DEADLINE) begin
+      @(posedge core_clk);
+    end
+    for (int k = 0; k < 3; k++) begin
+      checks++;
+      if (creq_taken - capture_base <= k || creq_taken_data[(capture_base + k) % CREQ_LOG] !==
+          expected_word(k < 2 ? k : 3, window_start[k < 2 ? k : 3], REC_CREQ)) begin
+        fail($sformatf("request %0d after a capture in the first cycle after lane 2's reset: %08h, expected %08h", k,
+                       creq_taken_data[(capture_base + k) % CREQ_LOG],
+                       expected_word(k < 2 ? k : 3, window_start[k < 2 ? k : 3], REC_CREQ)));
+      end
+    end
+    wait_lanes_up(8'hFF);
+    wait_core_cycles(OS_SETTLE);
+    os_resume(8'hFF);
+    wait_core_cycles(OS_SETTLE);
+    os_expect_sets(8'hFF, 4);
+    reg_expect(ADDR_DSKERR, 32'h0000FFFF, 32'h0, "DSKERR");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run reset_lengths: minimum lengths, from a random start, across each crossing
+  // --------------------------------------------------------------------------
+  // Random inputs run before any reset so that the design leaves its start state
+  task automatic random_start();
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      fail("no +period_ns plusarg for core_clk");
+      finish_run();
+    end
+    core_rst_n = 1'b1;
+    reg_rst_n  = 1'b1;
+    rx_rst_n   = '1;
+    clocks_on  = 1'b1;
+    for (int lane = 0; lane < 8; lane++) begin
+      pipe_on[lane] = 1'b1;
+    end
+    for (int cycle = 0; cycle < 300; cycle++) begin
+      @(posedge core_clk);
+      trn_cap_req <= ($urandom_range(0, 7) == 0);
+      trn_lane_en <= 8'($urandom());
+    end
+    trn_cap_req <= 1'b0;
+    trn_lane_en <= 8'h00;
+  endtask
+
+  // All resets asserted together, each released after its minimum length
+  task automatic all_resets_minimum();
+    core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
+    rx_rst_n   = '0;
+    #(LANE_RESET_NS);
+    rx_rst_n   = '1;
+    #(REG_RESET_NS - LANE_RESET_NS);
+    reg_rst_n  = 1'b1;
+    #(CORE_RESET_NS - REG_RESET_NS);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Register port reset during an access to a core address; the host drops the access with
+  // the reset and raises a read of THRESH at the release
+  task automatic reg_reset_in_access(input real offset, input bit write, input real length_ns);
+    logic [31:0] got;
+    real         deadline;
+    int          waited;
+    begin
+      @(posedge reg_clk);
+      rp_req   <= 1'b1;
+      rp_we    <= write;
+      rp_addr  <= write ? ADDR_THRESH : ADDR_TS1 + 16'd1;
+      rp_wdata <= write ? 32'h155 : 32'h0;
+      deadline = $realtime + offset;
+      fork
+        begin
+          #(deadline - $realtime);
+          reg_rst_n = 1'b0;
+          rp_req    = 1'b0;
+          #(length_ns);
+          rp_req    = 1'b1;
+          rp_we     = 1'b0;
+          rp_addr   = ADDR_THRESH;
+          rp_wdata  = 32'h0;
+          reg_rst_n = 1'b1;
+        end
+        while ($realtime < deadline) begin
+          @(posedge reg_clk or negedge reg_rst_n);
+          if (reg_rst_n === 1'b1 && rp_ack === 1'b1) begin
+            rp_req <= 1'b0;
+          end
+        end
+      join
+      waited = 0;
+      do begin
+        @(posedge reg_clk);
+        waited++;
+      end while (rp_ack !== 1'b1 && waited <= REG_CORE_CYCLES + 3);
+      got = rp_rdata;
+      rp_req <= 1'b0;
+      checks++;
+      if (rp_ack !== 1'b1) begin
+        fail($sformatf("register port reset %0.2f ns into an access: no rp_ack for the access at the release",
+                       offset));
+      end else if (got !== 32'(case_threshold) && !(write && got === 32'h155)) begin
+        fail($sformatf("register port reset %0.2f ns into an access: THRESH read at the release returned %08h",
+                       offset, got));
+      end
+      if (write) begin
+        reg_write(ADDR_THRESH, 32'(case_threshold));
+      end
+    end
+  endtask
+
+  // Register port reset at each point of an access to a core address
+  task automatic sweep_reg_reset();
+    for (int point = 0; point < 16; point++) begin
+      reg_reset_in_access(0.6 + point * 8.1, point % 2, REG_RESET_NS);
+    end
+  endtask
+
+  // Core reset at each point of an access to a core address
+  task automatic sweep_core_reset_access();
+    logic [31:0] got;
+    real         offset;
+    for (int point = 0; point < 8; point++) begin
+      offset = 0.3 + point * 15.3;
+      fork
+        reg_read(ADDR_THRESH, got);
+        begin
+          @(posedge reg_clk);
+          #(offset);
+          pulse_core_reset(CORE_RESET_NS);
+        end
+      join
+      checks++;
+      if (got !== 32'(case_threshold) && got !== 32'h0) begin
+        fail($sformatf("core reset %0.2f ns into a THRESH read: returned %08h", offset, got));
+      end
+      reg_expect_latency(reg_latency, REG_CORE_CYCLES, "THRESH across a core reset");
+      if (got === 32'h0) begin
+        reg_expect(ADDR_REG_ST, 32'h2, 32'h2, "REG_ST refused bit after a read answered while the core was down");
+      end
+      core_recover(8'hFF, 1'b0);
+    end
+    os_resume(8'hFF);
+  endtask
+
+  // Core reset at each point of a capture start and its done toggles; the next capture must
+  // find every lane idle
+  task automatic sweep_core_reset_capture();
+    real offset;
+    for (int point = 0; point < 7; point++) begin
+      offset = 0.2 + point * 11.9;
+      send_capture_request(1'b0);
+      #(offset);
+      pulse_core_reset(CORE_RESET_NS);
+      core_recover(8'hFF, 1'b0);
+      send_capture_request(1'b0);
+      wait_core_cycles(200);
+      reg_expect(ADDR_ABAND, 32'h000000FF, 32'h0, $sformatf("ABAND after a core reset %0.2f ns into a capture", offset));
+      reg_expect(ADDR_REFUSED, 32'h0000FFFF, 32'h0, "REFUSED");
+      reg_expect(ADDR_STATUS, 32'h00010000, 32'h00010000, "STATUS busy");
+    end
+    pulse_core_reset(CORE_RESET_NS);
+    core_recover(8'hFF, 1'b0);
+  endtask
+
+  // Lane reset at each point of a capture start and its done toggle: the lane is abandoned or
+  // its window is whole
+  task automatic sweep_lane_reset_capture();
+    logic [31:0] status;
+    logic [31:0] aband;
+    logic [31:0] want;
+    real         offset;
+    int          lane;
+    for (int point = 0; point < 17; point++) begin
+      lane = point < 10 ? 0 : point - 9;
+      offset = point < 5 ? 0.4 + point * 2.3 : point < 10 ? 58.3 + (point - 5) * 4.3 : 33.0;
+      send_capture_request(1'b0);
+      #(offset);
+      os_pause();
+      pulse_lane_reset(lane, LANE_RESET_NS);
+      wait_core_cycles(200);
+      reg_read(ADDR_ABAND, aband);
+      checks++;
+      if ((aband[7:0] & ~(8'h01 << lane)) !== 8'h00 || (point >= 10 && aband[lane] !== 1'b1)) begin
+        fail($sformatf("lane %0d reset %0.2f ns into a capture: ABAND %02h", lane, offset, aband[7:0]));
+      end
+      if (lane == 0) begin
+        reg_read(ADDR_STATUS, status);
+        if (!aband[0]) begin
+          find_window(0, status[17]);
+        end
+        while (creq_taken == capture_base && core_cycle < request_cycle + 4000) begin
+          @(posedge core_clk);
+        end
+        want = aband[0] ? abandoned_request(0) :
+               window_start[0] >= 0 ? expected_word(0, window_start[0], REC_CREQ) : 32'hX;
+        checks++;
+        if (creq_taken == capture_base || creq_taken_data[capture_base % CREQ_LOG] !== want) begin
+          fail($sformatf("lane 0 reset %0.2f ns into a capture: request %08h, expected %08h", offset,
+                         creq_taken_data[capture_base % CREQ_LOG], want));
+        end
+      end
+      pulse_core_reset(CORE_RESET_NS);
+      core_recover(8'hFF, 1'b0);
+    end
+    os_resume(8'hFF);
+  endtask
+
+  task automatic run_reset_lengths();
+    watchdog_ns = 160000.0;
+    load_case("workload");
+    random_start();
+    all_resets_minimum();
+    monitors_on = 1'b1;
+    trn_rate     <= case_rate[0];
+    trn_eq_phase <= 2'd3;
+    reg_expect(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "ID");
+    wait_core_up();
+    wait_lanes_up(8'hFF);
+    reg_expect(ADDR_REG_ST, 32'h3, 32'h0, "REG_ST after all resets");
+    reg_expect(ADDR_THRESH, 32'h0001FFFF, 32'h0, "THRESH after all resets");
+    reg_expect(ADDR_REFUSED, 32'h0000FFFF, 32'h0, "REFUSED after all resets");
+    reg_expect(ADDR_ABAND, 32'h000000FF, 32'h0, "ABAND after all resets");
+    reg_expect(ADDR_STATUS, 32'h00010000, 32'h0, "STATUS busy after all resets");
+    write_settings(56);
+    reg_write(ADDR_THRESH, 32'(case_threshold));
+    switch_lanes_on(8'hFF);
+    os_resume(8'hFF);
+    wait_core_cycles(600);
+
+    sweep_reg_reset();
+    sweep_core_reset_access();
+    sweep_core_reset_capture();
+    sweep_lane_reset_capture();
+
+    // Every reset alone at its minimum length, then a whole evaluation
+    pulse_core_reset(CORE_RESET_NS);
+    core_recover(8'hFF, 1'b0);
+    reg_rst_n = 1'b0;
+    #(REG_RESET_NS);
+    reg_rst_n = 1'b1;
+    os_pause();
+    for (int lane = 0; lane < 8; lane++) begin
+      pulse_lane_reset(lane, LANE_RESET_NS);
+      #(37.0);
+    end
+    wait_lanes_up(8'hFF);
+    switch_lanes_on(8'h81);
+    os_pause();
+    wait_core_cycles(OS_SETTLE);
+    os_resume(8'h81);
+    send_capture_request(1'b0);
+    finish_capture(8'h81, 8'h00, 0, 1'b1);
+    os_expect_sets(8'h81, 4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run stopped_clock: a lane clock stopped during a capture and during a core reset
+  // --------------------------------------------------------------------------
+  task automatic stop_lane_clock(input int lane);
+    @(negedge rx_clk[lane]);
+    rx_clk_run[lane] = 1'b0;
+  endtask
+
+  task automatic run_stopped_clock();
+    longint edge_at_request;
+
+    setup_workload(110000.0);
+
+    // rx_clk3 stops after about 30 of the 64 window writes
+    send_capture_request(1'b0);
+    edge_at_request = rx_edge[3];
+    wait (rx_edge[3] >= edge_at_request + 34);
+    stop_lane_clock(3);
+    os_pause();
+    finish_capture(8'hFF, 8'h08, 0, 1'b1);
+
+    // A second capture while lane 3 is still stopped: no start for it, kind 3 again
+    send_capture_request(1'b0);
+    finish_capture(8'hFF, 8'h08, 0, 1'b0);
+
+    // The late done toggle of lane 3 is discarded: no request, no evaluation. The clock returns
+    // after a whole number of stream periods, so the locked bit queue and the samples stay in step.
+    wait (rx_skipped[3] >= case_period[3] && rx_skipped[3] % case_period[3] == 0);
+    rx_clk_run[3] = 1'b1;
+    expect_no_request(600, "after the stopped lane's late done toggle");
+    reg_expect(ADDR_STATUS, 32'h00010000, 32'h0, "STATUS busy after the late done toggle");
+    switch_lanes_on(8'h0F);
+    os_pause();
+    wait_core_cycles(OS_SETTLE);
+    os_resume(8'h0F);
+
+    // A third capture evaluates lane 3 again
+    send_capture_request(1'b0);
+    finish_capture(8'h0F, 8'h00, 0, 1'b1);
+    os_expect_sets(8'h0F, 4);
+
+    // Core reset with lanes 4 to 7 stopped: they keep a stale lane_alive and stay out
+    os_pause();
+    for (int lane = 4; lane < 8; lane++) begin
+      stop_lane_clock(lane);
+    end
+    #50.0;
+    core_rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    core_rst_n = 1'b1;
+    wait_core_up();
+    wait_lanes_up(8'h0F);
+    wait_core_cycles(2000);
+    reg_expect(ADDR_STATUS, 32'h000000FF, 32'h0000000F, "STATUS lane_up with lanes 4 to 7 stopped");
+    for (int lane = 4; lane < 8; lane++) begin
+      rx_clk_run[lane] = 1'b1;
+    end
+    wait_core_cycles(2000);
+    reg_expect(ADDR_STATUS, 32'h000000FF, 32'h0000000F, "STATUS lane_up after lanes 4 to 7 restarted without a reset");
+    for (int lane = 4; lane < 8; lane++) begin
+      pulse_lane_reset(lane, LANE_RESET_NS);
+    end
+    wait_lanes_up(8'hFF);
+    reg_write(ADDR_THRESH, 32'(case_threshold));
+    switch_lanes_on(8'hF0);
+    os_pause();
+    wait_core_cycles(OS_SETTLE);
+    os_resume(8'hF0);
+    send_capture_request(1'b0);
+    finish_capture(8'hF0, 8'h00, 0, 1'b1);
+    os_expect_sets(8'hF0, 4);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run requests: capture requests that meet a capture, an evaluation or no lane
+  // --------------------------------------------------------------------------
+  task automatic run_requests();
+    longint held_until;
+    int     refused;
+
+    setup_workload(60000.0);
+    refused = 0;
+
+    // Back-to-back requests, one during the capture, two during the evaluation
+    hold_ready = 1'b1;
+    creq_waited = 0;
+    capture_base = creq_taken;
+    request_cycle = core_cycle;
+    request_time = $realtime;
+    pulse_trn_request(2);
+    refused++;
+    wait_core_cycles(20);
+    pulse_trn_request(1);
+    refused++;
+    wait_core_cycles(1000);
+    reg_expect(ADDR_STATUS, 32'h00010000, 32'h00010000, "STATUS busy during the evaluation");
+    pulse_trn_request(1);
+    refused++;
+    reg_write(ADDR_CTRL, 32'h1);
+    refused++;
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_expect(ADDR_REFUSED, 32'h0000FFFF, 32'(refused), "REFUSED during the evaluation");
+
+    // creq_ready low for 8,000 cycles: the passes go on and the requests wait in lane order
+    held_until = request_cycle + READY_HOLD;
+    while (core_cycle < held_until) begin
+      @(posedge core_clk);
+    end
+    checks++;
+    if (creq_taken != capture_base || creq_waited == 0) begin
+      fail($sformatf("creq_ready held low: %0d requests taken, creq_valid high for %0d cycles", creq_taken - capture_base,
+                     creq_waited));
+    end
+    hold_ready = 1'b0;
+    finish_capture(8'hFF, 8'h00, refused, 1'b0);
+    // While a request waits, at least the next lane's passes run (specification, section 7.3),
+    // so at most six lanes' passes are left when creq_ready rises; 1,000 cycles cover the
+    // crossings, prefetch and drain
+    checks++;
+    $display("last request taken %0d core cycles after the capture request, creq_ready held low for %0d",
+             creq_taken_cycle[(capture_base + 7) % CREQ_LOG] - request_cycle, READY_HOLD);
+    if (creq_taken_cycle[(capture_base + 7) % CREQ_LOG] > request_cycle + READY_HOLD + 6 * PASS_CYCLES + 1000) begin
+      fail($sformatf("last request taken %0d core cycles after the capture request with creq_ready held low for %0d",
+                     creq_taken_cycle[(capture_base + 7) % CREQ_LOG] - request_cycle, READY_HOLD));
+    end
+
+    // A request by CTRL bit 0 with lanes 0 and 3 on
+    os_pause();
+    switch_lanes_on(8'h09);
+    os_check_on = 1'b0;
+    wait_core_cycles(OS_SETTLE);
+    os_resume(8'h09);
+    send_capture_request(1'b1);
+    finish_capture(8'h09, 8'h00, refused, 1'b0);
+    os_expect_sets(8'h09, 4);
+
+    // No lane on: both kinds of request are refused, nothing starts, no os_ beat
+    switch_lanes_on(8'h00);
+    os_check_on = 1'b0;
+    wait_core_cycles(OS_SETTLE);
+    os_resume(8'h00);
+    capture_base = creq_taken;
+    pulse_trn_request(1);
+    refused++;
+    reg_write(ADDR_CTRL, 32'h1);
+    refused++;
+    expect_no_request(2000, "with no lane on");
+    reg_expect(ADDR_REFUSED, 32'h0000FFFF, 32'(refused), "REFUSED with no lane on");
+    reg_expect(ADDR_STATUS, 32'h0001FF00, 32'h0, "STATUS busy and lane_on with no lane on");
+    reg_expect(ADDR_ABAND, 32'h000000FF, 32'h0, "ABAND with no lane on");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run regs_sweep: register accesses to the macros while the sweep uses them
+  // --------------------------------------------------------------------------
+  localparam logic [15:0] UNMAPPED [12] = '{16'h0002, 16'h000F, 16'h0016, 16'h001F, 16'h0030, 16'h0114,
+                                            16'h0FFF, 16'h1200, 16'h1314, 16'h4014, 16'h7FFF, 16'hF014};
+
+  function automatic logic [31:0] free_row_value(input int row);
+    return 32'h5E000000 | 32'(row << 12) | 32'(~row & 8'hFF);
+  endfunction
+
+  // No result row has bits [31:18] set
+  function automatic logic [31:0] before_marker(input int setting);
+    return 32'hB0000000 | 32'(setting);
+  endfunction
+
+  task automatic run_regs_sweep();
+    logic [31:0] got;
+    logic [31:0] want;
+    logic [31:0] status;
+    bit          slot;
+    bit          seen_after [28];
+    int          reads_before;
+    int          reads_after;
+    int          latency_max;
+    logic [15:0] addr;
+
+    setup_workload(60000.0);
+    for (int setting = 0; setting < 28; setting++) begin
+      reg_write(ADDR_RESULT + 16'(32 * 7 + setting), before_marker(setting));
+      seen_after[setting] = 1'b0;
+    end
+    send_capture_request(1'b0);
+    wait_core_cycles(200);
+    reg_read(ADDR_STATUS, status);
+    slot = status[17];
+    latency_max = 0;
+
+    // Capture macro reads while the passes of lane 0 read the same slot
+    find_window(0, slot);
+    find_window(7, slot);
+    for (int row = 0; row < 12; row++) begin
+      for (int k = 0; k < 4; k++) begin
+        addr = ADDR_CAPTURE | 16'((k / 2) << 8) | 16'((64 * int'(slot) + row) << 1) | 16'(k % 2);
+        reg_read(addr, got);
+        reg_expect_latency(reg_latency, REG_MACRO_CYCLES, "capture macro read during the sweep");
+        latency_max = reg_latency > latency_max ? reg_latency : latency_max;
+        want = words_mem[(window_start[0] + row) % case_period[0]][32 * k +: 32];
+        checks++;
+        if (((got ^ want) & (model_mask(want))) != 0) begin
+          fail($sformatf("capture lane 0 row %0d part %0d during the sweep: %08h, expected %08h", row, k, got, want));
+        end
+      end
+    end
+
+    // Settings rows the sweep uses, written with their own values, and free rows
+    for (int row = 0; row < 56; row++) begin
+      reg_write(ADDR_SETTINGS + 16'(row), settings_mem[row]);
+      reg_expect_latency(reg_latency, REG_MACRO_CYCLES, "settings write during the sweep");
+      latency_max = reg_latency > latency_max ? reg_latency : latency_max;
+    end
+    for (int row = 56; row < 256; row += 13) begin
+      reg_write(ADDR_SETTINGS + 16'(row), free_row_value(row));
+    end
+    for (int row = 56; row < 256; row += 13) begin
+      reg_expect(ADDR_SETTINGS + 16'(row), 32'hFFFFFFFF, free_row_value(row), $sformatf("settings row %0d", row));
+      latency_max = reg_latency > latency_max ? reg_latency : latency_max;
+    end
+
+    // Result rows of lane 7 read before and after the sweep writes them
+    reads_before = 0;
+    reads_after = 0;
+    while (creq_taken - capture_base < 8 && core_cycle < request_cycle + REQUEST_DEADLINE) begin
+      for (int setting = 0; setting < 28; setting += 3) begin
+        want = expected_word(7, window_start[7], REC_RESULTS + setting);
+        reg_read(ADDR_RESULT + 16'(32 * 7 + setting), got);
+        reg_expect_latency(reg_latency, REG_MACRO_CYCLES, "result read during the sweep");
+        latency_max = reg_latency > latency_max ? reg_latency : latency_max;
+        checks++;
+        if (got === before_marker(setting) && !seen_after[setting]) begin
+          reads_before++;
+        end else if (got === want) begin
+          seen_after[setting] = 1'b1;
+          reads_after++;
+        end else begin
+          fail($sformatf("result row lane 7 setting %0d during the sweep: %08h, neither the value before (%08h) nor after (%08h)",
+                         setting, got, before_marker(setting), want));
+        end
+      end
+    end
+    $display("result rows of lane 7 during the sweep: %0d reads before the write, %0d after", reads_before, reads_after);
+    checks++;
+    if (reads_before == 0 || reads_after == 0) begin
+      fail("the result reads during the sweep did not see both the value before and after the write");
+    end
+
+    // Unmapped addresses read 0 and take no write
+    for (int k = 0; k < 12; k++) begin
+      reg_write(UNMAPPED[k], 32'hDEADBEEF);
+      reg_expect(UNMAPPED[k], 32'hFFFFFFFF, 32'h0, $sformatf("unmapped address %04h", UNMAPPED[k]));
+      reg_expect_latency(reg_latency, REG_CORE_CYCLES, "unmapped address");
+    end
+
+    // Writes to read-only registers are ignored
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_REFUSED, 32'h1234);
+    reg_write(ADDR_CAPTURE | 16'((64 * int'(slot)) << 1), 32'hFFFFFFFF);
+    reg_expect(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, "ID after a write");
+    reg_expect_latency(reg_latency, REG_LOCAL_CYCLES, "ID");
+    reg_expect(ADDR_REG_ST, 32'h3, 32'h0, "REG_ST");
+    reg_expect_latency(reg_latency, REG_LOCAL_CYCLES, "REG_ST");
+    $display("register latency during the sweep: at most %0d reg_clk cycles after the request was sampled", latency_max);
+
+    finish_capture(8'hFF, 8'h00, 0, 1'b0);
+    check_results(7, 1'b0);
+    reg_expect(ADDR_THRESH, 32'h0001FFFF, 32'(case_threshold), "THRESH after writes to unmapped addresses");
+    for (int row = 56; row < 256; row += 13) begin
+      reg_expect(ADDR_SETTINGS + 16'(row), 32'hFFFFFFFF, free_row_value(row), $sformatf("settings row %0d", row));
+    end
+    reg_expect(ADDR_SETTINGS, 32'hFFFFFFFF, settings_mem[0], "settings row 0 after writes to unmapped addresses");
+    reg_expect(ADDR_RESULT, 32'hFFFFFFFF, expected_word(0, window_start[0], REC_RESULTS), "result row 0");
+    want = words_mem[window_start[0] % case_period[0]][31:0];
+    reg_read(ADDR_CAPTURE | 16'((64 * int'(slot)) << 1), got);
+    checks++;
+    if (((got ^ want) & model_mask(want)) != 0) begin
+      fail($sformatf("capture lane 0 row 0 after a write to it: %08h, expected %08h", got, want));
+    end
+  endtask
+
+  function automatic logic [31:0] model_mask(input logic [31:0] part);
+    logic [31:0] mask;
+    for (int ui = 0; ui < 4; ui++) begin
+      mask[8 * ui +: 8] = part[8 * ui + 7] ? 8'hFF : 8'hC0;
+    end
+    return mask;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
   task automatic run_capture_case(input string name);
@@ -840,6 +1830,11 @@
     case (test_name)
       "workload", "empty", "rate8", "engines": run_capture_case(test_name);
       "deskew":                                run_deskew_case(test_name);
+      "resets":                                run_resets();
+      "reset_lengths":                         run_reset_lengths();
+      "stopped_clock":                         run_stopped_clock();
+      "requests":                              run_requests();
+      "regs_sweep":                            run_regs_sweep();
       default: begin
         fail($sformatf("unknown +test=%s", test_name));
       end

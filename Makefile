@@ -1,0 +1,85 @@
+# ============================================================================
+# Makefile : rxeq flow, checks and continuous integration
+# ============================================================================
+
+# A stage runs again when the content of its inputs changes, not their dates:
+# each stage's .hash file holds the sha256 of its inputs and is rewritten only
+# when that sum changes, so make sees a new date only then.
+
+BUILD    ?= build/rxeq
+FILES    ?= $(shell jq -r '.files[]' design.json)
+SDC      ?= $(shell jq -r '.flow.sdc[0]' design.json)
+THREADS  ?= 4
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LIB_DIR  := $(BUILD)/lib
+LOG_DIR  := $(BUILD)/logs
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+TIME      = /usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -a -o $(LOG_DIR)/times.txt
+
+export FLOW_DIR  := flow
+export BUILD_DIR := $(BUILD)
+export LIB_DIR
+export SDC_FILE  := $(SDC)
+export RTL_FILES := $(FILES)
+
+COMMON   := flow/config.tcl flow/common.tcl
+LIBS     := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_*_nldm_*.lib*)
+
+.PHONY: synth floorplan gplace place clean FORCE
+synth:     $(BUILD)/synth.v
+floorplan: $(BUILD)/scan.odb
+gplace:    $(BUILD)/gplace.odb
+place:     $(BUILD)/place.odb
+
+# Stage input hashes: $(1) stage, $(2) input files, $(3) settings given as text
+define hash_rule
+$(BUILD)/$(1).hash: $(2) FORCE
+	@mkdir -p $(LOG_DIR)
+	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call hash_rule,lib,$(LIBS),))
+$(eval $(call hash_rule,synth,$(FILES) flow/synth.tcl flow/config.tcl design.json,$(FILES)))
+$(eval $(call hash_rule,floorplan,$(BUILD)/synth.v flow/floorplan.tcl $(COMMON),))
+$(eval $(call hash_rule,pdn,$(BUILD)/floorplan.odb flow/pdn.tcl $(COMMON),))
+$(eval $(call hash_rule,scan,$(BUILD)/pdn.odb flow/scan.tcl $(COMMON),))
+$(eval $(call hash_rule,gplace,$(BUILD)/scan.odb flow/gplace.tcl flow/scan_stitch.tcl $(COMMON) \
+  $(SDC) $(wildcard constraints/*.sdc),$(SDC)))
+$(eval $(call hash_rule,place,$(BUILD)/gplace.odb flow/place.tcl $(COMMON) \
+  $(SDC) $(wildcard constraints/*.sdc),$(SDC)))
+
+# Run-time copies of the kit's Liberty, unzipped
+$(LIB_DIR)/done: $(BUILD)/lib.hash
+	@mkdir -p $(LIB_DIR)
+	for lib in $(LIBS); do \
+	  case $$lib in \
+	    *.gz) gunzip -c $$lib > $(LIB_DIR)/$$(basename $$lib .gz) ;; \
+	    *)    cp $$lib $(LIB_DIR)/ ;; \
+	  esac; \
+	done
+	touch $@
+
+$(BUILD)/synth.v: $(BUILD)/synth.hash $(LIB_DIR)/done
+	$(call TIME,synth) yosys -q -l $(LOG_DIR)/synth.log -c flow/synth.tcl
+	mv $(BUILD)/synth.v.tmp $@
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
+	$(call TIME,floorplan) $(OPENROAD) -log $(LOG_DIR)/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.hash
+	$(call TIME,pdn) $(OPENROAD) -log $(LOG_DIR)/pdn.log flow/pdn.tcl
+
+$(BUILD)/scan.odb: $(BUILD)/scan.hash
+	$(call TIME,scan) $(OPENROAD) -log $(LOG_DIR)/scan.log flow/scan.tcl
+
+$(BUILD)/gplace.odb: $(BUILD)/gplace.hash
+	$(call TIME,gplace) $(OPENROAD) -log $(LOG_DIR)/gplace.log flow/gplace.tcl
+
+$(BUILD)/place.odb: $(BUILD)/place.hash
+	$(call TIME,place) $(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl
+	$(call TIME,picture) $(PYTHON_EXE) flow/picture.py $(BUILD)/place.def $(BUILD)/place.png
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,71 @@
+# ============================================================================
+# config.tcl : flow settings for rxeq, by stage
+# ============================================================================
+
+# Kit
+set platform_dir   $::env(FLOW_HOME)/platforms/asap7
+set tech_lef       $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags        {L R SL}
+set cell_lefs      [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_names    {fakeregfile_128x64 fakeram7_256x32}
+set macro_lefs     [lmap name $macro_names {string cat $platform_dir/lef/$name.lef}]
+set macro_libs     [lmap name $macro_names {string cat $platform_dir/lib/NLDM/$name.lib}]
+set site           asap7sc7p5t
+
+# Liberty groups by corner; the run-time copies are unzipped under the build folder
+set lib_groups     {AO INVBUF OA SIMPLE SEQ}
+set lib_dates      {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+set corners        {SS FF TT}
+
+# Synthesis
+# Flops and clock buffers are LVT; RVT and SLVT enter only through the Vt
+# steps of placement, so the mapper sees one flavour.
+set synth_vt       L
+set synth_period_ps 888.9
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN and take SDFH later
+set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* ICG*}
+set tie_lo         {TIELOx1_ASAP7_75t_L L}
+set tie_hi         {TIEHIx1_ASAP7_75t_L H}
+set top_module     rxeq_top
+# Modules kept apart until the last step, so that equal registers of different
+# lanes and engines are never merged and each unit's cells can be counted
+set synth_units    {rxeq_lane_fe rxeq_ebuf rxeq_deskew rxeq_cap_rd rxeq_engine rxeq_sweep \
+                    rxeq_train_ctl rxeq_regs}
+
+# Floorplan
+set utilisation    0.53
+set aspect         1.2
+set aspect_max     1.3
+set core_margin    2.16
+set west_strip     25.0
+set lane_channel   11.0
+set lanes          8
+set macro_halo     {2.0 2.0}
+set tap_cell       TAPCELL_ASAP7_75t_R
+set tap_distance   25
+set pin_layers_h   {M4 M6}
+set pin_layers_v   {M5}
+
+# Power grid
+set rail_width     0.018
+set rail_pitch     0.54
+set strap_m5       {width 0.12  spacing 0.072 pitch 5.4 offset 0.300}
+set strap_m6       {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# Scan
+set scan_chains    16
+set scan_flop_map  {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+set threads        4
+set place_density  0.62
+set signal_layers  {M2 M7}
+set clock_layers   {M4 M7}
+# Setup margin kept at placement for the clock tree and routing, in ps
+set setup_margin   40
+set slvt_share_max 0.35
+# Slack above which a cell may leave LVT for RVT, in ps
+set rvt_slack      120
