@@ -26,11 +26,14 @@ export RTL_FILES := $(FILES)
 COMMON   := flow/config.tcl flow/common.tcl
 LIBS     := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_*_nldm_*.lib*)
 
-.PHONY: synth floorplan gplace place clean FORCE
+.PHONY: synth floorplan gplace place cts route final clock_report gray_report clean FORCE
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/scan.odb
 gplace:    $(BUILD)/gplace.odb
 place:     $(BUILD)/place.odb
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/route.odb
+final:     $(BUILD)/final.gds
 
 # Stage input hashes: $(1) stage, $(2) input files, $(3) settings given as text
 define hash_rule
@@ -49,6 +52,12 @@ $(eval $(call hash_rule,gplace,$(BUILD)/scan.odb flow/gplace.tcl flow/scan_stitc
   $(SDC) $(wildcard constraints/*.sdc),$(SDC)))
 $(eval $(call hash_rule,place,$(BUILD)/gplace.odb flow/place.tcl $(COMMON) \
   $(SDC) $(wildcard constraints/*.sdc),$(SDC)))
+$(eval $(call hash_rule,cts,$(BUILD)/place.odb flow/cts.tcl flow/corners.tcl $(COMMON) \
+  $(SDC) $(wildcard constraints/*.sdc),$(SDC)))
+$(eval $(call hash_rule,route,$(BUILD)/cts.odb flow/route.tcl flow/corners.tcl $(COMMON) \
+  $(SDC) $(wildcard constraints/*.sdc),$(SDC)))
+$(eval $(call hash_rule,final,$(BUILD)/route.odb flow/final.tcl flow/gds.py flow/corners.tcl \
+  $(COMMON) $(SDC) $(wildcard constraints/*.sdc),$(SDC)))
 
 # Run-time copies of the kit's Liberty, unzipped
 $(LIB_DIR)/done: $(BUILD)/lib.hash
@@ -79,7 +88,61 @@ $(BUILD)/gplace.odb: $(BUILD)/gplace.hash
 
 $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(call TIME,place) $(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl
-	$(call TIME,picture) $(PYTHON_EXE) flow/picture.py $(BUILD)/place.def $(BUILD)/place.png
+	PICTURE_DB=$(BUILD)/place.odb PICTURE_BOXES=$(BUILD)/reports/place_boxes.txt \
+	  $(OPENROAD) -log $(LOG_DIR)/picture.log flow/picture.tcl
+	python3 flow/picture.py $(BUILD)/reports/place_boxes.txt $(BUILD)/place.png
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash $(LIB_DIR)/done
+	$(call TIME,cts) $(OPENROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl
+
+$(BUILD)/route.odb: $(BUILD)/route.hash $(LIB_DIR)/done
+	$(call TIME,route) $(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl
+
+$(BUILD)/final.gds: $(BUILD)/final.hash $(LIB_DIR)/done
+	$(call TIME,final) $(OPENROAD) -log $(LOG_DIR)/final.log flow/final.tcl
+	$(call TIME,gds) $(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@
+
+# Clock and Gray reports, one session a corner; STAGE names the database.
+# A failing corner fails the target after both corners have run.
+STAGE      ?= cts
+PARASITICS ?= placement
+clock_report gray_report: $(LIB_DIR)/done
+	@status=0; \
+	for corner in SS FF; do \
+	  DB=$(BUILD)/$(STAGE).odb CORNER=$$corner PARASITICS=$(PARASITICS) \
+	    $(OPENROAD) -log $(LOG_DIR)/$@_$(STAGE)_$$corner.log scripts/$@.tcl || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: ci ci-function ci-flow check-floorplan engines model
+
+# Function: the lock, the design's JSON, every bench run and the mutants
+ci-function:
+	signoff run signoff/rxeq.toml -j 4 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+
+# Flow to global placement, its constraints and the floorplan targets
+ci-flow: $(BUILD)/gplace.odb
+	CI_EARLY_OUT=$(SIGNOFF_OUT)/ci-early scripts/ci_early.sh $(BUILD)/gplace.odb
+	FLOW_DIR=flow DB=$(BUILD)/gplace.odb $(OPENROAD) scripts/check_floorplan.tcl
+	scripts/test_check_floorplan.sh $(BUILD)/gplace.odb
+
+ci: ci-function ci-flow
+
+check-floorplan: $(BUILD)/place.odb
+	FLOW_DIR=flow DB=$(BUILD)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Own regression at NUM_ENGINES 5 and 8, outside the sign-off bench
+engines:
+	$(MAKE) -f tests/engines/Makefile engines
+
+# Bench stimulus and expected results from the reference model
+model:
+	python3 model/gen_cases.py

@@ -69,3 +69,25 @@ set setup_margin   40
 set slvt_share_max 0.35
 # Slack above which a cell may leave LVT for RVT, in ps
 set rvt_slack      120
+
+# Clock tree
+# LVT buffers, as the specification fixes for the clock trees
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_wire_layer   M5
+# Sizes tried for the leaf buffer of a macro clock group, smallest first
+set macro_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                        BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set timing_corners     {SS FF}
+# Hold margin over the SDC's 8 ps of hold uncertainty, in ps
+set hold_margin        5
+set setup_margin_cts   10
+
+# Routing
+set route_threads      8
+set layer_adjustment   0.25
+set fill_cells         {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R \
+                        DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R \
+                        FILLERxp5_ASAP7_75t_R}
+# The kit's macros have abstracts only; their GDS cells stay empty
+set gds_allow_empty    {fake.*}

@@ -1,31 +1,32 @@
 # ============================================================================
-# picture.py : PNG of a placed DEF, cells coloured by unit
+# picture.py : PNG of a placed design, cells coloured by unit
 # ============================================================================
 
-import os
 import re
+import struct
 import sys
+import zlib
 
-import klayout.db as db
-import klayout.lay as lay
+# Unit groups by instance path, with their colours
+COLOURS = {
+    "macro":   (150, 150, 150),
+    "lane":    (47, 127, 208),
+    "cap_rd":  (208, 144, 32),
+    "engine":  (192, 48, 48),
+    "deskew":  (48, 160, 64),
+    "control": (144, 80, 192),
+    "other":   (40, 40, 40),
+}
+PIXELS_PER_UM = 6
 
-# Unit groups by instance path, with their fill colours
-GROUPS = [
-    ("macro",  0x808080),
-    ("lane",   0x2f7fd0),
-    ("cap_rd", 0xd09020),
-    ("engine", 0xc03030),
-    ("deskew", 0x30a040),
-    ("control", 0x9050c0),
-    ("other",  0x404040),
-]
 
-def group_of(name, cell):
-    if cell.startswith("fake"):
+def group_of(name, master):
+    if master.startswith("fake"):
         return "macro"
-    if re.match(r"^\\?g_lane", name):
+    name = name.replace("\\", "")
+    if name.startswith("g_lane"):
         return "lane"
-    if re.match(r"^\\?g_engine", name):
+    if name.startswith("g_engine"):
         return "engine"
     for unit, group in (("u_cap_rd", "cap_rd"), ("u_deskew", "deskew"), ("u_sweep", "control"),
                         ("u_train_ctl", "control"), ("u_regs", "control")):
@@ -33,67 +34,59 @@ def group_of(name, cell):
             return group
     return "other"
 
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
 def main():
-    def_file, png_file = sys.argv[1], sys.argv[2]
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-    lef_dir = os.path.join(platform, "lef")
-    lefs = [os.path.join(lef_dir, name) for name in (
-        "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
-        "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeregfile_128x64.lef", "fakeram7_256x32.lef")]
+    boxes, png = sys.argv[1], sys.argv[2]
+    lines = [line.split() for line in open(boxes)]
+    _, _, x0, y0, x1, y1 = lines[0]
+    origin_x, origin_y = float(x0), float(y0)
+    width = int((float(x1) - origin_x) * PIXELS_PER_UM) + 1
+    height = int((float(y1) - origin_y) * PIXELS_PER_UM) + 1
+    pixels = bytearray(b"\xff" * (width * height * 3))
 
-    options = db.LoadLayoutOptions()
-    config = options.lefdef_config
-    config.lef_files = lefs
-    config.read_lef_with_def = False
-    config.instance_property_name = 1
-    placed = db.Layout()
-    placed.read(def_file, options)
-    top = placed.top_cell()
+    def fill(box, colour, outline_only=False):
+        left, bottom, right, top = (int((value - offset) * PIXELS_PER_UM) for value, offset in
+                                    zip(box, (origin_x, origin_y, origin_x, origin_y)))
+        for y in range(max(bottom, 0), min(top + 1, height)):
+            row = (height - 1 - y) * width
+            for x in range(max(left, 0), min(right + 1, width)):
+                if outline_only and bottom < y < top and left < x < right:
+                    continue
+                pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(colour)
 
-    # A fresh layout holding one box per instance, on a layer per group
-    picture = db.Layout()
-    picture.dbu = placed.dbu
-    picture_top = picture.create_cell("placement")
-    layers = {group: picture.layer(index + 1, 0) for index, (group, _) in enumerate(GROUPS)}
-    die = picture.layer(100, 0)
-    picture_top.shapes(die).insert(db.Box(top.bbox()))
-    count = 0
-    for instance in top.each_inst():
-        name = instance.property(1) or ""
-        cell = instance.cell.name
-        if cell.startswith("TAPCELL"):
+    # Taps, end caps and fill would hide the units
+    drawn = 0
+    macros = []
+    for name, master, *numbers in lines[1:]:
+        if re.match(r"(TAPCELL|FILLER|DECAP)", master):
             continue
-        picture_top.shapes(layers[group_of(name, cell)]).insert(instance.bbox())
-        count += 1
-    if count == 0:
-        sys.exit("picture: no instance read from " + def_file)
+        box = [float(value) for value in numbers]
+        group = group_of(name, master)
+        if group == "macro":
+            macros.append(box)
+        fill(box, COLOURS[group])
+        drawn += 1
+    for box in macros:
+        fill(box, (0, 0, 0), outline_only=True)
+    fill((origin_x, origin_y, float(x1), float(y1)), (0, 0, 0), outline_only=True)
+    if drawn == 0:
+        sys.exit("picture: no instance in " + boxes)
+    write_png(png, width, height, pixels)
+    print(f"picture: {drawn} instances drawn to {png}, {width} x {height} pixels")
 
-    view = lay.LayoutView()
-    index = view.create_layout(True)
-    view.active_cellview().layout().assign(picture)
-    view.select_cell(view.active_cellview().layout().cell("placement").cell_index(), index)
-    for number, (group, colour) in enumerate(GROUPS):
-        node = lay.LayerPropertiesNode()
-        node.source = f"{number + 1}/0@{index + 1}"
-        node.fill_color = colour
-        node.frame_color = colour if group != "macro" else 0x000000
-        node.dither_pattern = 0
-        node.name = group
-        view.insert_layer(view.end_layers(), node)
-    outline = lay.LayerPropertiesNode()
-    outline.source = f"100/0@{index + 1}"
-    outline.frame_color = 0x000000
-    outline.dither_pattern = 1
-    view.insert_layer(view.end_layers(), outline)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.max_hier()
-    view.zoom_fit()
-    view.save_image(png_file, 1000, 1200)
-    if not os.path.exists(png_file) or os.path.getsize(png_file) == 0:
-        sys.exit("picture: no image written")
-    print(f"picture: {count} instances drawn to {png_file}")
 
 if __name__ == "__main__":
     main()

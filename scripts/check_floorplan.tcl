@@ -197,6 +197,63 @@ proc clock_domain {inst} {
   return loop
 }
 
+# Repair may put buffers between a flop's QN and the next SI, so follow buffers and inverters.
+# Returns the next scan flop and the net that reaches its SI.
+proc next_scan_flop {net} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set inst [$iterm getInst]
+      if {$pin eq "SI"} {
+        return [list $inst $net]
+      }
+      if {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return [list "" $net]
+}
+
+proc reaches_port {net name} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $name} {
+        return 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set chains 0
 set problems {}
 set lengths {}
@@ -211,13 +268,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set domains {}
   set last ""
   while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      }
-    }
+    set from $net
+    lassign [next_scan_flop $net] next net
     if {$next eq "" || $length > 20000} {
+      set net $from
       break
     }
     incr length
@@ -225,8 +279,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last $next
     set net [[$next findITerm QN] getNet]
   }
-  set ends [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_out\[$chain\]"]
-  if {$ends < 0} {
+  if {![reaches_port $net "scan_out\[$chain\]"]} {
     lappend problems "chain $chain does not reach scan_out\[$chain\]"
   }
   if {[dict size $domains] != 1} {

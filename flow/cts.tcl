@@ -1,0 +1,263 @@
+# ============================================================================
+# cts.tcl : clock trees, macro clock leaves, timing repair at SS and FF
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+read_stage_corners $build_dir/place.odb $timing_corners
+read_constraints
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells */$pattern]
+}
+set report_file $report_dir/cts.txt
+file delete $report_file
+
+proc centre_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Macro clock groups
+# The tree builder puts macro clock pins on a tree of their own and clocks
+# them about 150 ps before the flops. The pins leave their nets here and
+# return after the tree, each group on one leaf buffer of the register tree:
+# a capture row's four rclk pins, a lane's two wclk pins, the two single-port
+# macros' clk pins.
+set macro_nets {}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_cap_(lo|hi)\.u_ram$} [$inst getName] -> lane half]} {
+      if {$pin eq "rclk"} {
+        set group "rclk_row[expr {$lane / 2}]"
+      } else {
+        set group "wclk_lane$lane"
+      }
+    } else {
+      set group "clk_[string map {. _ [ _ ] _ \\ {}} [$net getName]]"
+    }
+    dict set     macro_nets $group [$net getName]
+    dict lappend macro_pins $group $iterm
+    $iterm disconnect
+  }
+}
+puts "cts: [dict size $macro_pins] macro clock groups taken off their nets"
+
+# Trees from the clock mux outputs
+# No non-default rule: repair after the tree stops on clock nets that carry one (ODB-0445).
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+
+# A clock pin of a flop, a clock gate or a macro; dummy loads have none
+proc is_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[string match BUF* [$master getName]]} {
+    return 0
+  }
+  return [expr {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# Leaf buffers of a tree: clock buffers whose output reaches a sink
+proc tree_leaves {root_name} {
+  set block  [ord::get_db_block]
+  set leaves {}
+  set nets   [list [$block findNet $root_name]]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set below [[$inst findITerm Y] getNet]
+      if {$below eq "NULL"} {
+        continue
+      }
+      foreach load [$below getITerms] {
+        if {[is_sink $load]} {
+          lappend leaves $inst
+          break
+        }
+      }
+      lappend nets $below
+    }
+  }
+  return $leaves
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Sink pins on a net, as timing pins
+proc sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[is_sink $iterm]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# Macro leaves
+# Each group hangs on a new buffer beside the nearest leaf buffer of its tree,
+# fed from that leaf's input net or the net one level up. The feed and size
+# are the ones whose arrival at the macro pins comes nearest the flops of
+# that leaf. All groups change feed together, so that the parasitics are
+# estimated once a feed and not once a group.
+proc try_sizes {groups_name feed_key} {
+  upvar $groups_name groups
+  global macro_leaf_buffers
+  dict for {group fields} $groups {
+    if {![dict exists $fields $feed_key]} {
+      continue
+    }
+    set cell [get_cells [[dict get $fields leaf] getName]]
+    foreach name $macro_leaf_buffers {
+      replace_cell $cell [lindex [get_lib_cells */$name] 0]
+      set offset [expr {[mean_arrival [dict get $fields sinks]] - [dict get $fields reference]}]
+      if {![dict exists $fields offset] || abs($offset) < abs([dict get $fields offset])} {
+        dict set fields offset $offset
+        dict set fields master $name
+        dict set fields feed   [dict get $fields $feed_key]
+      }
+    }
+    dict set groups $group $fields
+  }
+}
+
+proc connect_feeds {groups feed_key} {
+  dict for {group fields} $groups {
+    if {[dict exists $fields $feed_key]} {
+      set input [[dict get $fields leaf] findITerm A]
+      $input disconnect
+      $input connect [dict get $fields $feed_key]
+    }
+  }
+  estimate_parasitics -placement
+}
+
+set_propagated_clock [all_clocks]
+set leaves {}
+dict for {group iterms} $macro_pins {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [centre_of $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+
+  set nearest  ""
+  set distance 1e18
+  foreach leaf [tree_leaves [dict get $macro_nets $group]] {
+    set box [$leaf getBBox]
+    set d   [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest  $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf buffer found on the tree of [dict get $macro_nets $group] for $group"
+  }
+
+  set master [[ord::get_db] findMaster [lindex $macro_leaf_buffers 0]]
+  set leaf   [odb::dbInst_create $block $master "clkleaf_$group"]
+  set net    [odb::dbNet_create $block "clkleaf_${group}_net"]
+  $net setSigType CLOCK
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  [$leaf findITerm Y] connect $net
+  set sinks {}
+  foreach iterm $iterms {
+    $iterm connect $net
+    lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+
+  set leaf_feed [[$nearest findITerm A] getNet]
+  dict set leaves $group leaf    $leaf
+  dict set leaves $group nearest $nearest
+  dict set leaves $group sinks   $sinks
+  dict set leaves $group beside  $leaf_feed
+  set parent [[$leaf_feed getFirstOutput] getInst]
+  if {[string match BUF* [[$parent getMaster] getName]]} {
+    dict set leaves $group above [[$parent findITerm A] getNet]
+  }
+}
+
+connect_feeds $leaves beside
+dict for {group fields} $leaves {
+  set flops [sink_pins [[[dict get $fields nearest] findITerm Y] getNet]]
+  dict set leaves $group reference [mean_arrival $flops]
+}
+try_sizes leaves beside
+connect_feeds $leaves above
+try_sizes leaves above
+connect_feeds $leaves feed
+
+set leaf_count [dict size $leaves]
+set out [open $report_file a]
+dict for {group fields} $leaves {
+  set cell [get_cells [[dict get $fields leaf] getName]]
+  replace_cell $cell [lindex [get_lib_cells */[dict get $fields master]] 0]
+  puts $out [format "macro leaf %-18s %-20s fed from %-40s %+6.1f ps from the flops of %s" \
+    $group [dict get $fields master] [[dict get $fields feed] getName] [dict get $fields offset] \
+    [[dict get $fields nearest] getName]]
+}
+close $out
+puts "cts: $leaf_count macro leaf buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets follow the tree
+# With the tree built, the SDC's port delays count from each tree's mean
+# arrival at its registers, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_corner_slack $report_file "tree"
+
+# Timing repair at both corners
+# Hold at FF includes the capture macros' 50 ps hold on their write and read inputs.
+repair_timing -setup -setup_margin $setup_margin_cts -skip_pin_swap
+set before [count_instances *]
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [expr {[count_instances *] - $before}]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Reports
+report_corner_slack $report_file "repaired"
+set out [open $report_file a]
+puts $out "hold buffers   $hold_buffers"
+puts $out "clock buffers  [count_instances clkbuf*] tree, $leaf_count macro leaves"
+close $out
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+write_stage cts

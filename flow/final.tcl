@@ -1,0 +1,24 @@
+# ============================================================================
+# final.tcl : extracted timing and the final database and DEF
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+read_stage_corners $build_dir/route.odb $timing_corners
+set ::clock_tree_built 1
+read_constraints
+
+set report_file $report_dir/final.txt
+file delete $report_file
+
+# Timing on wires extracted with the kit's pattern rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_corner_slack $report_file "extracted"
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_design_area >> $report_file
+
+write_def $build_dir/final.def
+write_stage final

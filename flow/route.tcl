@@ -1,0 +1,76 @@
+# ============================================================================
+# route.tcl : global and detailed routing, antennas, filler cells
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+
+read_stage_corners $build_dir/cts.odb $timing_corners
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells */$pattern]
+}
+set report_file $report_dir/route.txt
+file delete $report_file
+
+# Global route
+# The kit's usual quarter of each layer is held back for the detailed router.
+# Without -allow_congestion an overflow stops the stage here.
+set start [clock seconds]
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+global_route -guide_file $build_dir/route.guide -congestion_iterations 30 \
+  -congestion_report_file $report_dir/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack $report_file "global route"
+set out [open $report_file a]
+puts $out "global route   [expr {[clock seconds] - $start}] s, no overflow"
+close $out
+write_stage grt
+
+# Repair at global route
+# Setup reads worse with routed wires than with the placement estimate; only a
+# miss is repaired, and its cells are rerouted incrementally.
+set setup_ss [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+set hold_ff  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
+if {$setup_ss < 0 || $hold_ff < 0} {
+  global_route -start_incremental
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_eco.rpt
+  estimate_parasitics -global_routing
+  report_corner_slack $report_file "repaired"
+  write_stage grt
+}
+
+# Detailed route
+set start [clock seconds]
+set_thread_count $route_threads
+detailed_route -output_drc $report_dir/route_drc.rpt \
+  -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers 1] -verbose 1
+set out [open $report_file a]
+puts $out "detailed route [expr {[clock seconds] - $start}] s on $route_threads threads"
+close $out
+set_thread_count $threads
+
+# Antennas
+# The kit's LEF carries no antenna rules, so this check has nothing to hold
+# the wires to; its result is recorded, not relied on.
+check_antennas -report_file $report_dir/route_antennas.txt
+
+# Filler cells, then their supply pins
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Reports
+set out [open $report_file a]
+puts $out "filler cells   [count_instances FILLER*] fillers, [count_instances DECAP*] decaps"
+close $out
+write_stage route
