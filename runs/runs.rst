@@ -1,0 +1,67 @@
+===========================================
+Chromite-RXEQ run record
+===========================================
+
+1. Runs
+=======
+
+Each run is named by its stage and number. A commit of ``(work)`` means a working tree between
+commits, whose flow the next commit holds. Timing is setup at SS with 5% OCV, the specification's
+uncertainty and ideal clocks, on placement parasitics, from the flow's own reports. Area is the
+design area of cells and macros. The databases are under build/ and are not committed.
+
+=========  =======  =========  =========  ========  ========  =========  ========  ==============  ================
+Run        Commit   Stage      WNS (ps)   TNS (ps)  Hold      Overflow   DRC       Area (um2)      Result
+=========  =======  =========  =========  ========  ========  =========  ========  ==============  ================
+synth-2    2715e1a  synthesis  -          -         -         -          -         13,938          56,341 cells
+place-0    (work)   placement  -          -         -         -          -         -               stopped by the
+                                                                                                   SDC (section 2)
+place-1    (work)   placement  +40.6      0.0       not run   0          not run   15,763          met
+place-2    2715e1a  placement  +40.6      0.0       not run   0          not run   15,763          met
+=========  =======  =========  =========  ========  ========  =========  ========  ==============  ================
+
+2. place-0: Gray pointer query
+==============================
+
+The functional SDC stopped the first placement with its own guard::
+
+    Error: rxeq_func.sdc, 135 rxeq_func.sdc: found 160 Gray pointer first stages, expected 80;
+    synthesis must keep register names
+
+Synthesis names the inverter on each flop's QN output after the flop, so the name pattern of the
+synchroniser first stages matched 80 flops and 80 inverters. The exceptions now end on registers
+alone, through one query shared by every exception of both modes. The next run found 80.
+
+3. place-1 and place-2: first placed timing
+===========================================
+
+place-1 ran the flow as one placement stage. place-2 ran it split into global placement (gplace,
+6 minutes) and repair (place, 14 minutes), on 8 threads, from the committed files. Both gave the
+same figures, so the flow repeats exactly.
+
+==============================  ===================================================
+Figure                          place-2
+==============================  ===================================================
+worst setup slack, SS           +40.6 ps (engine E1 product, deskew head decode,
+                                elastic buffer read pointer); TNS 0
+placed cells                    59,459 (taps, fill and macros aside)
+Vt                              LVT 34.7%, RVT 65.0%, SLVT 0.3% of cells
+core                            154.2 x 185.8 um, height over width 1.205
+utilisation                     53% at the floorplan; 55% placed, with taps and
+                                repair buffers
+global route estimate           0 overflow, 30.4% of M2 to M7 used
+==============================  ===================================================
+
+The worst slack of each unit is in ``place-2/units.txt``, the worst path of each clock group in
+``place-2/worst_paths.txt``, the density of each floorplan region in ``place-2/density.txt``.
+
+The setup repair targets a 40 ps margin for the clock tree and routing, so every unit sits at or
+above it. The closest are the engine's multiplier stage (E1), the deskew's decode of the elastic
+buffer head and the capture read's register-port data. The Vt step moved 38,516 cells to RVT where
+they had more than 120 ps of slack.
+
+Left open by this run:
+
+- 1,798 pins miss the 200 ps transition limit by at most 0.8 ps, all on the ``scan_en`` tree, which
+  repair buffered with the case analysis lifted and detailed placement moved afterwards.
+- Timing is with ideal clocks. The clock trees, hold, routing and the second corner are not run.

@@ -8,20 +8,73 @@ macros, evaluates 28 receiver settings against each window with a 4-tap FIR and 
 model, and issues one coefficient request a lane. It is built in ASAP7 at a 1,125 MHz core clock
 with 18 macros.
 
-![placed layout](runs/place/place.png)
+![placed layout: lane front ends west (blue), capture macros and per-lane read registers (orange), engines (red), control (purple), deskew (green), settings and result macros north-east](runs/place-2/place.png)
 
-**Not signed off.** The design has been taken through placement only. Routing, the clock trees,
-GDS and a whole sign-off run are open (see below).
+**Not signed off.** The design has been taken through placement. The clock trees, routing, GDS
+and a whole sign-off run are open (see below).
 
 ## Targets
 
 Figures name the run that gave them; run records are under `runs/`.
 
-TARGETS_TABLE
+Figures come from run place-2 (commit 2715e1a) and from the bench under `signoff` at the same
+RTL, unless stated.
+
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Setup, SS 0.63 V 100 C, 5% OCV, 27/30 ps uncertainty | slack >= 0 | +40.6 ps on all clocks, TNS 0, ideal clocks, placement parasitics (place-2) | open: no clock tree or routing yet |
+| Hold, SS and FF, 8 ps uncertainty | slack >= 0 | not run | open |
+| West inputs (pipe) | 420 ps max, 60 ps min | in the SDC through the mean clock arrival; met at placement with ideal clocks | open until sign-off timing |
+| East outputs: os_ / creq_ | 360 ps / 400 ps | in the SDC; met at placement | open until sign-off timing |
+| North: trn_ / rp_ | 440 ps / 4.0 ns | in the SDC; met at placement | open until sign-off timing |
+| Insertion delay, every domain | 350 ps | not run (no clock tree) | open |
+| Skew, every domain | 80 ps | not run | open |
+| Gray pointer buses: data path / bit spread | 700 ps / 150 ps | 700 ps bound in the SDC; spread not measured | open |
+| Utilisation | 53% | 53% at the floorplan; 55% placed with taps and repair buffers (place-2) | floorplan met |
+| Aspect ratio, west edge long | height/width <= 1.3 | 185.8 / 154.2 um = 1.205 (place-2) | met |
+| Signal layers | M1 to M7 | routing layers M2 to M7 set; not routed | open |
+| SLVT share | <= 35% of cells | 0.3% (place-2) | met at placement |
+| Static IR drop | 3% per rail | not run | open |
+| Turnaround | 16,000 core cycles | 14,388 (bench run workload) | met |
+| Placed cells | about 50,000 | 59,459 at NUM_ENGINES = 4 (place-2); planned size corrected in the specification | see Sizing below |
+| Whole sign-off run | SIGNOFF PASS | not run | open |
+
 
 ## Closed and open
 
-CLOSED_OPEN
+Closed:
+
+- Specification, interface, design review table (13 plan findings and 5 second-review cases) and
+  integration notes in `doc/`.
+- The whole RTL at full size: eight lanes, 16 capture macros, 4 engines, sweep, training control,
+  register port, 2 single-port macros.
+- Reference model and stimulus generator (`model/`, `tests/cases/`), and a self-checking bench of
+  nine runs that passes under `signoff run signoff/rxeq.toml --only design,bench`: workload, empty,
+  rate8, deskew, resets, reset_lengths, stopped_clock, requests, regs_sweep.
+- Constraints for both modes; the early sign-off check of the globally placed database gives
+  SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc passing.
+- Flow through placement on the designed floorplan, with scan flops stitched in 16 chains, placed
+  setup met at SS with ideal clocks.
+
+Open (also in `signoff/pending`):
+
+- Mutants: the bench catches 21 of 30 mutants of the full draw, against a bar of 26. Better tests are
+  being written; the survivors are listed in `signoff/pending`.
+- Clock trees, routing, GDS, hold, IR drop, the per-domain clock report and the Gray bus report:
+  not run. Scripts for the clock tree and routing stages exist but have not completed a run.
+- Coverage, gate-level simulation, equivalence, crossings on the final netlist, the scan shift
+  simulation and the four-state simulation: not run.
+- 1,798 pins of the `scan_en` tree exceed the 200 ps transition limit by at most 0.8 ps after
+  placement (run place-2).
+- The engine regression at NUM_ENGINES 5 and 8 (`make engines`) passed its DR-1 checks, but its
+  last run predates the current bench and has not been repeated.
+
+Sizing: the first synthesis counted 56,341 cells at NUM_ENGINES = 4 and placement 59,459, against
+the planned 50,000. NUM_ENGINES stays at 4, the bottom of its range, since each engine adds about
+4,900 cells. The control units are larger than planned, mostly the deskew output buffers that the
+second review required; the specification (section 12) records the corrected size.
+
+The design is not signed off.
 
 ## Use
 
