@@ -30,14 +30,15 @@ DR-4   A lane whose rx_clk stops blocks all later            serious   Window ti
        stale pointers and toggles are read.                            admitted only after a reset handshake         clocks stopped, then restarted
                                                                        (sections 7.1 and 7.2).
 DR-5   An empty set gives a false eye. All decided bits 0:   serious   Invalid UIs masked; a seen bit on each        bench run empty: all-zero and all-invalid
-       the minimum of ones keeps +32,767 and wins; both sets           accumulator; an empty set reports -65,536     windows
-       empty wraps to -1.                                              and is never chosen (section 6.2).
+       the minimum of ones keeps +32,767 and wins; both                accumulator; an empty set reports -65,536     windows
+       sets empty wraps to -1.                                         and is never chosen (section 6.2).
 DR-6   A second capture request during a capture is          serious   A request is accepted only when the           bench run requests: back-to-back
        accepted; two toggles 0.889 ns apart can be missed              controller is idle; others are refused and    requests, a request during capture and
        by a lane, which then never writes its window.                  counted (section 7.2).                        one during evaluation
 DR-7   A 5 um macro pin channel holds no flop once the       serious   11 um pin channel between a lane's two        floorplan and placement stages: legal
        tap rows are cut 2 um from each macro side.                     macros, which face each other; lanes abut     placement and local density per channel,
                                                                        back to back (section 11).                    layout picture
+                                                                                                                     run place-2, channel density 54 to 58%
 DR-8   Hold fails at FF on the capture macro inputs: 50 ps   serious   Hold buffers budgeted in the lane area and    routed run: hold at FF and hold-buffer
        asked (55 ps derated) against 44.5 ps of flop                   the channel (section 11).                     count by unit (not yet run)
        launch, on 1,088 write inputs.
@@ -50,7 +51,8 @@ DR-11  A setting switched at one instant corrupts the last   minor     A pass-st
        8 UI of each pass.                                              each stage switches when it arrives           against the model, passes back to back
                                                                        (section 6.3).
 DR-12  The stage budget of 780 ps is 31 to 67 ps high once   minor     A stage has about 710 ps of logic and wire.   placement stage: timing at SS with scan
-       scan-flop clock-to-Q and setup are derated.                                                                   flops, clock gates, OCV and uncertainty
+       scan-flop clock-to-Q and setup are derated.                                                                   flops, clock gates, OCV and uncertainty:
+                                                                                                                     run place-2, +40.6 ps with ideal clocks
 DR-13  Hold on the lane inputs fails against the 60 ps       none      Not a fault: port budgets count from the      sign-off timing, clocks check (not yet
        minimum input delay once the rx tree adds 83 ps.                mean clock arrival, which holds if the input  run)
                                                                        registers lie within 30 ps of the mean.

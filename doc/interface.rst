@@ -169,7 +169,7 @@ register read of a result row during an evaluation         returns the row befor
 register access to either macro while the sweep uses it    waits for a free core cycle, at most 4 cycles
 register read of the capture slot being written            returns old or new data; the order is free
 ``creq_ready`` held low                                    requests wait in lane order; passes continue
-core address accessed while the core is down                answered at once, ``rp_rdata`` 0, write dropped,
+core address accessed while the core is down               answered at once, ``rp_rdata`` 0, write dropped,
                                                            REG_ST bit 1 set
 access in the first reg_clk cycle after reg_rst_n is       served normally once the reset synchroniser has
 released                                                   released (two reg_clk cycles); ``rp_ack`` stays 0

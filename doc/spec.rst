@@ -343,28 +343,28 @@ done toggles, the prefetch before each lane's first pass and the pipeline drain,
 8. Registers
 ============
 
-Addresses are word addresses on ``rp_addr``. ID and REG_STATUS live in the reg_clk domain; every
+Addresses are word addresses on ``rp_addr``. ID and REG_ST live in the reg_clk domain; every
 other address is served by the core.
 
-==============  ======  ======  ===========================================================
-Address         Name    Access  Contents
-==============  ======  ======  ===========================================================
-0000h           ID      RO      52584551h
-0001h           REG_ST  RO/W1C  [0] core down, [1] refused access (sticky, write 1 to clear)
-0010h           CTRL    WO      [0] write 1: capture request
-0011h           STATUS  RO      [7:0] lane_up, [15:8] lane_on, [16] busy, [17] last slot,
-                                [19:18] equalization phase, [20] rate, [21] deskew aligned
-0012h           ABAND   RO      [7:0] lanes abandoned in the last capture
-0013h           REFUSED RO      [15:0] refused capture requests, saturating
-0014h           THRESH  RW      [16:0] eye threshold, signed, reset 0
-0015h           DSKERR  RO      [15:0] deskew errors, saturating
-0020h + i       TS1_i   RO      [24:0] last TS1 fields of lane i, [31] seen since core reset
-0028h + i       REQ_i   RO      last ``creq_data`` taken for lane i
-1000h - 10FFh   SETTNG  RW      settings macro rows
-1100h - 11FFh   RESULT  RW      result macro rows
-8000h - 8FFFh   CAPTUR  RO      capture macros: [11:9] lane, [8] high macro, [7:1] row,
-                                [0] upper 32 bits of the 64-bit macro word
-==============  ======  ======  ===========================================================
+==============  ========  ======  ===========================================================
+Address         Name      Access  Contents
+==============  ========  ======  ===========================================================
+0000h           ID        RO      52584551h
+0001h           REG_ST    RO/W1C  [0] core down, [1] refused access (sticky, write 1 to clear)
+0010h           CTRL      WO      [0] write 1: capture request
+0011h           STATUS    RO      [7:0] lane_up, [15:8] lane_on, [16] busy, [17] last slot,
+                                  [19:18] equalization phase, [20] rate, [21] deskew aligned
+0012h           ABAND     RO      [7:0] lanes abandoned in the last capture
+0013h           REFUSED   RO      [15:0] refused capture requests, saturating
+0014h           THRESH    RW      [16:0] eye threshold, signed, reset 0
+0015h           DSKERR    RO      [15:0] deskew errors, saturating
+0020h + i       TS1_i     RO      [24:0] last TS1 fields of lane i, [31] seen since core reset
+0028h + i       REQ_i     RO      last ``creq_data`` taken for lane i
+1000h - 10FFh   SETTINGS  RW      settings macro rows
+1100h - 11FFh   RESULT    RW      result macro rows
+8000h - 8FFFh   CAPTURE   RO      capture macros: [11:9] lane, [8] high macro, [7:1] row,
+                                  [0] upper 32 bits of the 64-bit macro word
+==============  ========  ======  ===========================================================
 
 Reads of other addresses return 0 and writes to them are ignored; unused bits read 0. THRESH reads
 back as bits [16:0] without sign extension. TS1_i and REQ_i read 0 until their first load after a
@@ -546,8 +546,8 @@ deskew                          10,738    (control)     4,096 flops of output bu
 capture read                     3,592    (control)     1,024 flops of per-lane R1 registers
 register port                    3,369    (control)
 sweep and training control       2,395    (control)
-top-level synchronisers, muxes,    140                  the 18 macros count one cell each
-ties and macros
+top level and macros               140                  synchronisers, clock muxes, ties; the 18
+                                                        macros count one cell each
 total                           56,341    50,000
 ==============================  ========  ============  ==============================================
 
@@ -556,5 +556,6 @@ storage that the plan's review added or the plan's pipelines imply: the deskew o
 three complete beats a lane plus the beat being assembled, and the capture read's per-lane
 registers. The engines are smaller than planned. NUM_ENGINES is set to 4, the bottom of its range,
 since every larger count moves the total further from 50,000 (about 4,900 cells an engine). The
-planned size is corrected to about 56,000 cells after synthesis; the placed count, with scan flops,
-taps and repair buffers, is given in the run record.
+planned size is corrected to 56,000 cells after synthesis and 60,000 placed cells. Placement (run
+place-2 of the run record) counted 59,459 cells with scan flops and repair buffers, taps aside,
+19% above the plan's 50,000.
