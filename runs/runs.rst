@@ -52,8 +52,12 @@ utilisation                     53% at the floorplan; 55% placed, with taps and
 global route estimate           0 overflow, 30.4% of M2 to M7 used
 ==============================  ===================================================
 
-The worst slack of each unit is in ``place-2/units.txt``, the worst path of each clock group in
-``place-2/worst_paths.txt``, the density of each floorplan region in ``place-2/density.txt``.
+The files of place-2 come from ``make place THREADS=8`` at commit 2715e1a, copied from
+build/rxeq: ``place.png`` (the picture), ``synth_units.txt`` (cells by unit after synthesis),
+``vt.txt`` (cells by threshold voltage), ``density.txt`` (cell density of each floorplan region),
+``congestion.txt`` (the global route estimate), ``worst_paths.txt`` (the worst path of each clock
+group). ``units.txt`` (the worst slack of each unit) comes from ``scripts/report_units.tcl`` on the
+same database.
 
 The setup repair targets a 40 ps margin for the clock tree and routing, so every unit sits at or
 above it. The closest are the engine's multiplier stage (E1), the deskew's decode of the elastic
