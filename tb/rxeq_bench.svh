@@ -215,6 +215,7 @@
   // edge k + 1, whose time is kept for the turnaround.
   bit     pipe_on      [8] = '{default: 1'b0};
   longint rx_edge      [8] = '{default: 0};
+  longint valid_edges  [8] = '{default: 0};
   int     stream_index [8] = '{default: 0};
   real    edge_time    [8][TIME_RING];
 
@@ -245,6 +246,9 @@
         pipe_adc[lane]   <= '0;
       end
       rx_edge[lane] <= rx_edge[lane] + 1;
+      if (pipe_valid[lane] === 1'b1) begin
+        valid_edges[lane] <= valid_edges[lane] + 1;
+      end
       if (case_period[lane] > 0) begin
         stream_index[lane] <= (stream_index[lane] + 1 + rx_skipped[lane]) % case_period[lane];
         rx_skipped[lane] = 0;
@@ -1121,6 +1125,7 @@
   task automatic run_resets();
     logic [31:0] got;
     logic [31:0] refused;
+    logic [31:0] want;
 
     setup_workload(90000.0);
 
@@ -1145,33 +1150,44 @@
     os_expect_sets(8'hFF, 4);
     reg_expect(ADDR_DSKERR, 32'h0000FFFF, 32'h0, "DSKERR after lane resets");
 
-    // Lane 5 reset during its window: abandoned, the others evaluated
+    // Lanes 0 and 5 reset during their windows: abandoned, the others evaluated. The sweep
+    // then meets an abandoned lane both first in the order and between evaluated lanes.
     os_pause();
     send_capture_request(1'b0);
     #30.0;
-    pulse_lane_reset(5, 30.0);
+    rx_rst_n[0] = 1'b0;
+    rx_rst_n[5] = 1'b0;
+    #30.0;
+    rx_rst_n[0] = 1'b1;
+    rx_rst_n[5] = 1'b1;
     wait_core_cycles(200);
     reg_read(ADDR_STATUS, got);
-    for (int lane = 0; lane < 5; lane++) begin
-      find_window(lane, got[17]);
+    for (int lane = 1; lane < 8; lane++) begin
+      if (lane != 5) begin
+        find_window(lane, got[17]);
+      end
     end
-    while (creq_taken - capture_base < 6) begin
+    while (creq_taken - capture_base < 7) begin
       @(posedge core_clk);
     end
     hold_ready = 1'b1;
-    for (int lane = 0; lane < 6; lane++) begin
+    for (int lane = 0; lane < 7; lane++) begin
+      want = (lane == 0 || lane == 5) ? abandoned_request(lane) : expected_word(lane, window_start[lane], REC_CREQ);
       checks++;
-      if (creq_taken_data[(capture_base + lane) % CREQ_LOG] !==
-          (lane == 5 ? abandoned_request(5) : expected_word(lane, window_start[lane], REC_CREQ))) begin
-        fail($sformatf("lane 5 reset in its window: request %0d %08h, expected %08h", lane,
-                       creq_taken_data[(capture_base + lane) % CREQ_LOG],
-                       lane == 5 ? abandoned_request(5) : expected_word(lane, window_start[lane], REC_CREQ)));
+      if (creq_taken_data[(capture_base + lane) % CREQ_LOG] !== want) begin
+        fail($sformatf("lanes 0 and 5 reset in their windows: request %0d %08h, expected %08h", lane,
+                       creq_taken_data[(capture_base + lane) % CREQ_LOG], want));
       end
     end
-    reg_expect(ADDR_ABAND, 32'h000000FF, 32'h20, "ABAND after lane 5 reset in its window");
+    reg_expect(ADDR_ABAND, 32'h000000FF, 32'h21, "ABAND after lanes 0 and 5 reset in their windows");
 
-    // Core reset while lane 6's request waits for creq_ready
+    // Core reset while lane 7's request waits for creq_ready
     wait (creq_valid === 1'b1);
+    checks++;
+    if (creq_data !== expected_word(7, window_start[7], REC_CREQ)) begin
+      fail($sformatf("lanes 0 and 5 reset in their windows: request of lane 7 %08h, expected %08h", creq_data,
+                     expected_word(7, window_start[7], REC_CREQ)));
+    end
     wait_core_cycles(20);
     fork
       pulse_core_reset(400.0);
@@ -1354,6 +1370,37 @@
     end
   endtask
 
+  // The core's copy of the alive level stays low until the core's own reset has ended, at
+  // least one core_clk period after core_rst_n rises, and the register side sees it through
+  // two synchroniser stages before it admits the core. With the release 0.2 ns before a
+  // reg_clk edge E1, a REG_ST read sampled at E4 still finds the core down.
+  task automatic core_reset_before_reg_edge();
+    logic [31:0] got;
+    int          waited;
+    os_pause();
+    core_rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    @(posedge reg_clk);
+    #(9.8);
+    core_rst_n = 1'b1;
+    repeat (3) @(posedge reg_clk);
+    rp_req  <= 1'b1;
+    rp_we   <= 1'b0;
+    rp_addr <= ADDR_REG_ST;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (rp_ack !== 1'b1 && waited <= REG_ACK_CYCLES);
+    got = rp_rdata;
+    rp_req <= 1'b0;
+    checks++;
+    if (rp_ack !== 1'b1 || got[0] !== 1'b1) begin
+      fail($sformatf("REG_ST read at the fourth reg_clk edge after a core reset release: rp_ack %b, %08h", rp_ack, got));
+    end
+    reg_expect_latency(waited - 1, REG_LOCAL_CYCLES, "REG_ST at the fourth reg_clk edge after a core reset release");
+  endtask
+
   // Register port reset at each point of an access to a core address
   task automatic sweep_reg_reset();
     for (int point = 0; point < 16; point++) begin
@@ -1479,7 +1526,7 @@
     sweep_lane_reset_capture();
 
     // Every reset alone at its minimum length, then a whole evaluation
-    pulse_core_reset(CORE_RESET_NS);
+    core_reset_before_reg_edge();
     core_recover(8'hFF, 1'b0);
     reg_rst_n = 1'b0;
     #(REG_RESET_NS);
@@ -1507,8 +1554,39 @@
     rx_clk_run[lane] = 1'b0;
   endtask
 
+  // A lane that takes part stops its clock while the deskew is aligned: once the beats in
+  // flight have left, nothing is popped, so os_ stays idle and no error is counted
+  task automatic check_stall(input int lane, input logic [31:0] dskerr_before, input string when);
+    logic [31:0] dskerr_after;
+    int          beats;
+    wait_core_cycles(60);
+    beats = 0;
+    repeat (400) begin
+      @(posedge core_clk);
+      if (os_valid !== 1'b0) begin
+        beats++;
+      end
+    end
+    reg_read(ADDR_DSKERR, dskerr_after);
+    checks++;
+    if (beats != 0 || dskerr_after[15:0] != dskerr_before[15:0]) begin
+      fail($sformatf("lane %0d clock stopped %s: %0d os_ beats and DSKERR %0d to %0d while it is stopped", lane, when,
+                     beats, dskerr_before[15:0], dskerr_after[15:0]));
+    end
+  endtask
+
+  // The clock returns after a whole number of stream periods, so that the line stays in step
+  task automatic restart_lane_clock(input int lane);
+    wait (rx_skipped[lane] >= case_period[lane] && rx_skipped[lane] % case_period[lane] == 0);
+    rx_clk_run[lane] = 1'b1;
+  endtask
+
   task automatic run_stopped_clock();
-    longint edge_at_request;
+    longint      edge_at_request;
+    longint      writes_at_stop;
+    logic [31:0] dskerr;
+    logic [31:0] status;
+    logic        slot_before;
 
     setup_workload(110000.0);
 
@@ -1519,6 +1597,25 @@
     stop_lane_clock(3);
     os_pause();
     finish_capture(8'hFF, 8'h08, 0, 1'b1);
+
+    // Lane 3 alone on and still busy: the capture is accepted, nothing starts and the wait
+    // ends at once; the slot toggles as for every accepted capture
+    reg_read(ADDR_STATUS, status);
+    slot_before = status[17];
+    switch_lanes_on(8'h08);
+    os_pause();
+    wait_core_cycles(4);
+    send_capture_request(1'b0);
+    finish_capture(8'h08, 8'h08, 0, 1'b0);
+    reg_read(ADDR_STATUS, status);
+    checks++;
+    if (status[17] === slot_before) begin
+      fail($sformatf("STATUS last slot %b after a capture with only a busy lane on, %b before it", status[17],
+                     slot_before));
+    end
+    switch_lanes_on(8'hFF);
+    os_pause();
+    wait_core_cycles(4);
 
     // A second capture while lane 3 is still stopped: no start for it, kind 3 again
     send_capture_request(1'b0);
@@ -1539,6 +1636,25 @@
     send_capture_request(1'b0);
     finish_capture(8'h0F, 8'h00, 0, 1'b1);
     os_expect_sets(8'h0F, 4);
+
+    // rx_clk0 stops twice with lanes 0 to 3 aligned. Between the stops lane 0 writes 8k + 4
+    // beats into its elastic buffer, so its drained read pointer stands at two Gray codes
+    // whose bit 1 differs.
+    os_pause();
+    reg_read(ADDR_DSKERR, dskerr);
+    stop_lane_clock(0);
+    writes_at_stop = valid_edges[0];
+    check_stall(0, dskerr, "the first time");
+    restart_lane_clock(0);
+    wait_core_cycles(OS_SETTLE);
+    reg_expect(ADDR_STATUS, 32'h00200000, 32'h00200000, "STATUS deskew aligned before the second stop of rx_clk0");
+    reg_read(ADDR_DSKERR, dskerr);
+    do begin
+      @(negedge rx_clk[0]);
+    end while ((valid_edges[0] - writes_at_stop) % 8 != 4);
+    rx_clk_run[0] = 1'b0;
+    check_stall(0, dskerr, "the second time");
+    restart_lane_clock(0);
 
     // Core reset with lanes 4 to 7 stopped: they keep a stale lane_alive and stay out
     os_pause();
@@ -1647,7 +1763,7 @@
     refused++;
     expect_no_request(2000, "with no lane on");
     reg_expect(ADDR_REFUSED, 32'h0000FFFF, 32'(refused), "REFUSED with no lane on");
-    reg_expect(ADDR_STATUS, 32'h0001FF00, 32'h0, "STATUS busy and lane_on with no lane on");
+    reg_expect(ADDR_STATUS, 32'h0021FF00, 32'h0, "STATUS busy, lane_on and deskew aligned with no lane on");
     reg_expect(ADDR_ABAND, 32'h000000FF, 32'h0, "ABAND with no lane on");
   endtask
 
