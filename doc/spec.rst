@@ -182,7 +182,9 @@ While aligned, all lanes that take part are popped together, in cycles where eve
 beat. A SKP start on one lane without a SKP start on all of them pulses ``error`` and returns the
 deskew to unaligned; the mismatching beats are not popped, so the lanes at a SKP start can hold
 there. A change of ``lane_on`` does the same without the error pulse. Lanes that take no part are
-emptied continuously.
+emptied continuously. With no lane on, the deskew is not aligned. While a lane that takes part has
+its clock stopped, nothing is popped once the beats in flight have left, so ``os_`` is idle and
+no error is counted.
 
 5.2 Stream
 ----------
@@ -310,7 +312,8 @@ started lanes, at most 160 core cycles at 16 GT/s (``trn_rate`` 1) or 320 at 8 G
 window is not done by then is abandoned: it stays busy, receives no new start, and its late done
 toggle is discarded. A lane that drops out of ``lane_up`` during the wait is abandoned at once. A
 lane that is on but still busy from an earlier capture is reported as
-abandoned in this capture too. The evaluation then starts for the lanes whose windows are done. STATUS bit 17 and ABAND change
+abandoned in this capture too. A capture accepted while every lane that is on is still busy ends its wait at once; the slot
+still toggles. The evaluation then starts for the lanes whose windows are done. STATUS bit 17 and ABAND change
 when the wait ends. A lane whose window was done before its reset is still evaluated.
 
 7.3 Sweep
@@ -371,8 +374,9 @@ back as bits [16:0] without sign extension. TS1_i and REQ_i read 0 until their f
 core reset. Every address other than 0000h and 0001h is a core address.
 
 The core is down while its reset is seen in the reg_clk domain and until it is admitted again. The
-reg_clk side drives an alive level; the core returns a copy, held low in its reset; the reg_clk side
-admits the core after seeing the copy low and then high. REG_ST bit 0 reads 1 while the core is
+reg_clk side drives an alive level; the core returns a copy, held low in its reset, that rises
+only after the core's synchronised reset has ended; the reg_clk side takes the copy through a
+two-stage synchroniser and admits the core after seeing it low and then high. REG_ST bit 0 reads 1 while the core is
 down. A core address accessed while the core is down is answered in the first cycle with
 ``rp_rdata`` 0; a write is dropped and REG_ST bit 1 is set. A transfer in flight when the core goes
 down completes the same way. After a reg reset alone, a core access waits about five reg_clk
