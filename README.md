@@ -53,21 +53,23 @@ Closed:
   rate8, deskew, resets, reset_lengths, stopped_clock, requests, regs_sweep.
 - Constraints for both modes; the early sign-off check of the globally placed database gives
   SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc passing.
+- Mutants: 27 of 30 of the full draw and 18 of 20 in control logic caught (bars 26 and 14).
+- Own regression at NUM_ENGINES 5 and 8 (`make engines`): both pass, no request names a setting
+  of 28 or more, turnaround 12,343 and 8,261 cycles.
 - Flow through placement on the designed floorplan, with scan flops stitched in 16 chains, placed
   setup met at SS with ideal clocks.
 
-Open (also in `signoff/pending`):
+Open:
 
-- Mutants: the bench catches 21 of 30 mutants of the full draw, against a bar of 26. Better tests are
-  being written; the survivors are listed in `signoff/pending`.
 - Clock trees, routing, GDS, hold, IR drop, the per-domain clock report and the Gray bus report:
   not run. Scripts for the clock tree and routing stages exist but have not completed a run.
 - Coverage, gate-level simulation, equivalence, crossings on the final netlist, the scan shift
   simulation and the four-state simulation: not run.
 - 1,798 pins of the `scan_en` tree exceed the 200 ps transition limit by at most 0.8 ps after
   placement (run place-2).
-- The engine regression at NUM_ENGINES 5 and 8 (`make engines`) passed its DR-1 checks, but its
-  last run predates the current bench and has not been repeated.
+- Three mutants of the full draw survive (a deskew clock gate's clock inverted, the TS1 pending
+  flag, one elastic buffer entry written when full); the reasons are in the closing record of the
+  runs. The bar (26 of 30) is met.
 
 Sizing: the first synthesis counted 56,341 cells at NUM_ENGINES = 4 and placement 59,459, against
 the planned 50,000. NUM_ENGINES stays at 4, the bottom of its range, since each engine adds about
