@@ -54,6 +54,8 @@ Closed:
 - Constraints for both modes; the early sign-off check of the globally placed database gives
   SIGNOFF PARTIAL with lock, placement, constrained, exceptions and sdc passing.
 - Mutants: 27 of 30 of the full draw and 18 of 20 in control logic caught (bars 26 and 14).
+- Coverage: lines 98.98%, branches 98.14% (bar 90%). Crossings on the placed netlist of place-2:
+  PASS in functional mode, none unlisted (`runs/checks.rst`).
 - Own regression at NUM_ENGINES 5 and 8 (`make engines`): both pass, no request names a setting
   of 28 or more, turnaround 12,343 and 8,261 cycles.
 - Flow through placement on the designed floorplan, with scan flops stitched in 16 chains, placed
@@ -63,8 +65,8 @@ Open:
 
 - Clock trees, routing, GDS, hold, IR drop, the per-domain clock report and the Gray bus report:
   not run. Scripts for the clock tree and routing stages exist but have not completed a run.
-- Coverage, gate-level simulation, equivalence, crossings on the final netlist, the scan shift
-  simulation and the four-state simulation: not run.
+- Gate-level simulation, equivalence, crossings in shift mode, the scan shift simulation and the
+  four-state simulation: not run.
 - 1,798 pins of the `scan_en` tree exceed the 200 ps transition limit by at most 0.8 ps after
   placement (run place-2).
 - Three mutants of the full draw survive (a deskew clock gate's clock inverted, the TS1 pending
@@ -86,7 +88,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and design checks, synthesis, placement to global placement, the early constraint check and the floorplan check |
+| `make ci` | the test command: the lock, design, bench and mutant checks, then synthesis and placement to global placement, the early constraint check, the floorplan check and its failure test (about 23 minutes) |
 | `make synth`, `make floorplan`, `make place` | flow stages; databases under `build/rxeq/` |
 | `make engines` | own regression at NUM_ENGINES 5 and 8 (outside the sign-off bench) |
 | `python3 model/gen_cases.py` | regenerates the bench's stimulus and expected results in `tests/cases/` |
