@@ -15,10 +15,9 @@ and a whole sign-off run are open (see below).
 
 ## Targets
 
-Figures name the run that gave them; run records are under `runs/`.
-
-Figures come from run place-2 (commit 2715e1a) and from the bench under `signoff` at the same
-RTL, unless stated.
+Figures name the run that gave them; run records are under `runs/`. Layout figures come from run
+place-2 (commit 2715e1a); bench, coverage and mutant figures from the same RTL at the commit that
+adds `runs/checks.rst`.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -70,8 +69,7 @@ Open:
 - 1,798 pins of the `scan_en` tree exceed the 200 ps transition limit by at most 0.8 ps after
   placement (run place-2).
 - Three mutants of the full draw survive (a deskew clock gate's clock inverted, the TS1 pending
-  flag, one elastic buffer entry written when full); the reasons are in the closing record of the
-  runs. The bar (26 of 30) is met.
+  flag, one elastic buffer entry written when full); the reasons are in `runs/mutants.rst`. The bar (26 of 30) is met.
 
 Sizing: the first synthesis counted 56,341 cells at NUM_ENGINES = 4 and placement 59,459, against
 the planned 50,000. NUM_ENGINES stays at 4, the bottom of its range, since each engine adds about
