@@ -39,12 +39,13 @@ DR-7   A 5 um macro pin channel holds no flop once the       serious   11 um pin
        tap rows are cut 2 um from each macro side.                     macros, which face each other; lanes abut     placement and local density per channel,
                                                                        back to back (section 11).                    layout picture
                                                                                                                      run place-2, channel density 54 to 58%
-DR-8   Hold fails at FF on the capture macro inputs: 50 ps   serious   Hold buffers budgeted in the lane area and    routed run: hold at FF and hold-buffer
-       asked (55 ps derated) against 44.5 ps of flop                   the channel (section 11).                     count by unit (not yet run)
-       launch, on 1,088 write inputs.
-DR-9   Capture macro rclk pins (25 fF each) hung on          serious   One leaf buffer a lane pair for the rclk      clock tree stage: insertion and skew per
-       register leaves add 22 to 64 ps of skew.                        pins, balanced with the register tree;        domain with macro pins (not yet run)
-                                                                       the skew report counts macro pins.
+DR-8   Hold fails at FF on the capture macro inputs: 50 ps   serious   Hold buffers budgeted in the lane area and    clock tree run cts-2: hold +1.3 ps at FF
+       asked (55 ps derated) against 44.5 ps of flop                   the channel (section 11).                     with 5,799 hold buffers; routed run not
+       launch, on 1,088 write inputs.                                                                                yet made
+DR-9   Capture macro rclk pins (25 fF each) hung on          serious   One leaf buffer a lane for the rclk pins      clock tree stage: run cts-2, macro leaves
+       register leaves add 22 to 64 ps of skew.                        (a lane pair gave too much slew), balanced    within 5.2 ps of their clock's mean; the
+                                                                       with the register tree; the skew report       skew report counts macro pins
+                                                                       counts macro pins.
 DR-10  ``os_`` cannot carry ordered sets other than 16       minor     ``os_last`` and ``os_nsym``; a 20- or         bench run deskew, 8- and 24-symbol SKPs
        symbols: SKPs are 8 to 24 symbols.                              24-symbol SKP takes two beats (section 5.2).  on all lanes
 DR-11  A setting switched at one instant corrupts the last   minor     A pass-start flag travels with the data;      bench run workload: every eye height

@@ -515,10 +515,14 @@ to 7 route over the macros. Signals use M1 to M7.
 
 core_clk enters at the north edge centre. A placed trunk of large buffers, on M5 and M6, feeds the
 macro array, the control and the engines. The 16 capture macro rclk pins (25 fF each) hang on one
-leaf buffer a lane pair beside the macros, balanced with the register tree. Each rx_clk<i> enters
+leaf buffer a lane beside its pin channel, balanced with the register tree: four rclk pins on one
+leaf had 80 to 95 ps of slew at SS from any buffer size (run cts-1). Each rx_clk<i> enters
 in the middle of its lane's pin group and drives only its slice and its two macros' wclk pins.
 Every domain has at most 350 ps of insertion delay and 80 ps of skew over flops and macro clock
-pins, at SS and FF. Registers on port paths lie within 30 ps of their tree's mean arrival.
+pins, at SS and FF. Insertion is the late arrival of the rising edge at each flop and macro clock
+pin, counted from the clock port with its driver and the scan clock mux; skew is the latest less
+the earliest of those arrivals at one corner. The spread of a Gray bus is the latest late arrival
+less the earliest early arrival at the first synchroniser stage over its five bits. Registers on port paths lie within 30 ps of their tree's mean arrival.
 
 The capture macros ask 50 ps of hold (55 ps derated) on their write and read inputs. Hold buffers
 on those inputs are budgeted in the lane area and the pin channels, about one or two BUFx2 on each

@@ -77,7 +77,11 @@ set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_wire_layer   M5
 # Sizes tried for the leaf buffer of a macro clock group, smallest first
 set macro_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
-                        BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+                        BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+                        BUFx24_ASAP7_75t_L}
+# Slew limit at the macro clock pins, in ps at SS: a clock edge is held well
+# below the SDC's 200 ps transition limit for data
+set clock_slew_max     80
 set timing_corners     {SS FF}
 # Hold margin over the SDC's 8 ps of hold uncertainty, in ps
 set hold_margin        5
@@ -85,7 +89,13 @@ set setup_margin_cts   10
 
 # Routing
 set route_threads      8
-set layer_adjustment   0.25
+# Capacity held back on each signal layer at global route. The kit's usual
+# quarter left 143 overflows in the deskew area after 30 rounds in run
+# route-1; 0.15 left none after 13 on the same database.
+set layer_adjustment   0.15
+# Worst slack at global route below which detailed routing does not start, in ps
+set route_setup_floor  -20
+set route_hold_floor   -10
 set fill_cells         {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R \
                         DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R \
                         FILLERxp5_ASAP7_75t_R}

@@ -26,8 +26,9 @@ proc centre_of {iterm} {
 # The tree builder puts macro clock pins on a tree of their own and clocks
 # them about 150 ps before the flops. The pins leave their nets here and
 # return after the tree, each group on one leaf buffer of the register tree:
-# a capture row's four rclk pins, a lane's two wclk pins, the two single-port
-# macros' clk pins.
+# a lane's two rclk pins, a lane's two wclk pins, the two single-port macros'
+# clk pins. The specification's one leaf a lane pair gave the four rclk pins
+# 80 to 95 ps of slew at SS from BUFx16f and BUFx24 in run cts-1.
 set macro_nets {}
 set macro_pins {}
 foreach inst [$block getInsts] {
@@ -41,11 +42,7 @@ foreach inst [$block getInsts] {
     set pin [[$iterm getMTerm] getName]
     set net [$iterm getNet]
     if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_cap_(lo|hi)\.u_ram$} [$inst getName] -> lane half]} {
-      if {$pin eq "rclk"} {
-        set group "rclk_row[expr {$lane / 2}]"
-      } else {
-        set group "wclk_lane$lane"
-      }
+      set group "${pin}_lane$lane"
     } else {
       set group "clk_[string map {. _ [ _ ] _ \\ {}} [$net getName]]"
     }
@@ -57,14 +54,16 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $macro_pins] macro clock groups taken off their nets"
 
 # Trees from the clock mux outputs
-# No non-default rule: repair after the tree stops on clock nets that carry one (ODB-0445).
+# No non-default rule: repair after the tree can stop with ODB-0445 on clock
+# nets that carry one.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 
-# A clock pin of a flop, a clock gate or a macro; dummy loads have none
+# A clock pin of a flop or a macro; dummy loads have none, and a clock gate
+# sits a level above the flops that it feeds
 proc is_sink {iterm} {
   set master [[$iterm getInst] getMaster]
-  if {[string match BUF* [$master getName]]} {
+  if {[regexp {^(BUF|ICG)} [$master getName]]} {
     return 0
   }
   return [expr {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"}]
@@ -121,12 +120,32 @@ proc sink_pins {net} {
 # Macro leaves
 # Each group hangs on a new buffer beside the nearest leaf buffer of its tree,
 # fed from that leaf's input net or the net one level up. The feed and size
-# are the ones whose arrival at the macro pins comes nearest the flops of
-# that leaf. All groups change feed together, so that the parasitics are
-# estimated once a feed and not once a group.
+# are the ones whose late arrival at the macro pins comes nearest the mean
+# late arrival at the flops of that clock, among those that keep the slew at
+# the pins within the limit. All groups change feed together,
+# so that the parasitics are estimated once a feed and not once a group.
+proc max_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Flop clock pins of a clock; clock gates sit higher in the tree
+proc clock_flops {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 proc try_sizes {groups_name feed_key} {
   upvar $groups_name groups
-  global macro_leaf_buffers
+  global macro_leaf_buffers clock_slew_max
   dict for {group fields} $groups {
     if {![dict exists $fields $feed_key]} {
       continue
@@ -135,8 +154,13 @@ proc try_sizes {groups_name feed_key} {
     foreach name $macro_leaf_buffers {
       replace_cell $cell [lindex [get_lib_cells */$name] 0]
       set offset [expr {[mean_arrival [dict get $fields sinks]] - [dict get $fields reference]}]
+      set slew   [max_slew [dict get $fields sinks]]
+      if {$slew > $clock_slew_max} {
+        continue
+      }
       if {![dict exists $fields offset] || abs($offset) < abs([dict get $fields offset])} {
         dict set fields offset $offset
+        dict set fields slew   $slew
         dict set fields master $name
         dict set fields feed   [dict get $fields $feed_key]
       }
@@ -208,13 +232,24 @@ dict for {group iterms} $macro_pins {
 }
 
 connect_feeds $leaves beside
+set clock_means {}
 dict for {group fields} $leaves {
   set flops [sink_pins [[[dict get $fields nearest] findITerm Y] getNet]]
-  dict set leaves $group reference [mean_arrival $flops]
+  set clock [get_name [lindex [get_property [lindex $flops 0] clocks] 0]]
+  if {![dict exists $clock_means $clock]} {
+    dict set clock_means $clock [mean_arrival [clock_flops $clock]]
+  }
+  dict set leaves $group clock     $clock
+  dict set leaves $group reference [dict get $clock_means $clock]
 }
 try_sizes leaves beside
 connect_feeds $leaves above
 try_sizes leaves above
+dict for {group fields} $leaves {
+  if {![dict exists $fields feed]} {
+    error "cts: no leaf buffer size keeps the clock slew of $group within $clock_slew_max ps"
+  }
+}
 connect_feeds $leaves feed
 
 set leaf_count [dict size $leaves]
@@ -222,9 +257,9 @@ set out [open $report_file a]
 dict for {group fields} $leaves {
   set cell [get_cells [[dict get $fields leaf] getName]]
   replace_cell $cell [lindex [get_lib_cells */[dict get $fields master]] 0]
-  puts $out [format "macro leaf %-18s %-20s fed from %-40s %+6.1f ps from the flops of %s" \
+  puts $out [format "macro leaf %-18s %-20s fed from %-44s %+6.1f ps from the mean of %s, slew %.1f ps" \
     $group [dict get $fields master] [[dict get $fields feed] getName] [dict get $fields offset] \
-    [[dict get $fields nearest] getName]]
+    [dict get $fields clock] [dict get $fields slew]]
 }
 close $out
 puts "cts: $leaf_count macro leaf buffers"
@@ -240,6 +275,15 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_corner_slack $report_file "tree"
 
+# Electrical repair
+# Case analysis hides scan_en and test_mode from repair, and both reach cells
+# by the thousand; test_mode also selects the clock at every clock mux.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # Timing repair at both corners
 # Hold at FF includes the capture macros' 50 ps hold on their write and read inputs.
 repair_timing -setup -setup_margin $setup_margin_cts -skip_pin_swap
@@ -252,9 +296,16 @@ estimate_parasitics -placement
 
 # Reports
 report_corner_slack $report_file "repaired"
+set clock_cells 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    incr clock_cells
+  }
+}
 set out [open $report_file a]
 puts $out "hold buffers   $hold_buffers"
-puts $out "clock buffers  [count_instances clkbuf*] tree, $leaf_count macro leaves"
+puts $out "clock cells    $clock_cells driving clock nets, $leaf_count of them macro leaves"
 close $out
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $report_file
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_file

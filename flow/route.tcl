@@ -48,12 +48,20 @@ if {$setup_ss < 0 || $hold_ff < 0} {
   write_stage grt
 }
 
+# Detailed route only from a global route that nearly meets timing; a miss
+# here costs an hour of detailed routing for a layout that cannot be used
+set setup_ss [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+set hold_ff  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
+if {$setup_ss < $route_setup_floor || $hold_ff < $route_hold_floor} {
+  error [format "route: at global route setup at SS is %.1f ps and hold at FF %.1f ps, below %s and %s ps" \
+    $setup_ss $hold_ff $route_setup_floor $route_hold_floor]
+}
+
 # Detailed route
 set start [clock seconds]
 set_thread_count $route_threads
-detailed_route -output_drc $report_dir/route_drc.rpt \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] -verbose 1
+# The layers are the ones set_routing_layers gave above
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 set out [open $report_file a]
 puts $out "detailed route [expr {[clock seconds] - $start}] s on $route_threads threads"
 close $out
@@ -64,8 +72,10 @@ set_thread_count $threads
 # the wires to; its result is recorded, not relied on.
 check_antennas -report_file $report_dir/route_antennas.txt
 
-# Filler cells, then their supply pins
+# Filler cells, then their supply pins by the power grid's rules
 filler_placement $fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 

@@ -10,8 +10,8 @@ with 18 macros.
 
 ![placed layout: lane front ends west (blue), capture macros and per-lane read registers (orange), engines (red), control (purple), deskew (green), settings and result macros north-east](runs/place-2/place.png)
 
-**Not signed off.** The design has been taken through placement. The clock trees, routing, GDS
-and a whole sign-off run are open (see below).
+**Not signed off.** The design has been taken through placement and a first clock tree. Routing,
+GDS and a whole sign-off run are open (see below).
 
 ## Targets
 
@@ -22,13 +22,13 @@ adds `runs/checks.rst`.
 | Target | Limit | Measured | State |
 |---|---|---|---|
 | Setup, SS 0.63 V 100 C, 5% OCV, 27/30 ps uncertainty | slack >= 0 | +40.6 ps on all clocks, TNS 0, ideal clocks, placement parasitics (place-2) | open: no clock tree or routing yet |
-| Hold, SS and FF, 8 ps uncertainty | slack >= 0 | not run | open |
+| Hold, SS and FF, 8 ps uncertainty | slack >= 0 | +5.2 ps SS, +1.3 ps FF after the clock tree (cts-2); -186.8 ps at FF after global route (route-3) | open |
 | West inputs (pipe) | 420 ps max, 60 ps min | in the SDC through the mean clock arrival; met at placement with ideal clocks | open until sign-off timing |
 | East outputs: os_ / creq_ | 360 ps / 400 ps | in the SDC; met at placement | open until sign-off timing |
 | North: trn_ / rp_ | 440 ps / 4.0 ns | in the SDC; met at placement | open until sign-off timing |
-| Insertion delay, every domain | 350 ps | not run (no clock tree) | open |
-| Skew, every domain | 80 ps | not run | open |
-| Gray pointer buses: data path / bit spread | 700 ps / 150 ps | 700 ps bound in the SDC; spread not measured | open |
+| Insertion delay, every domain | 350 ps | core_clk 513.2 ps at SS, 297.0 at FF; rx_clk at most 336.8; reg_clk 126.8 (run cts-2, placement parasitics) | open: core_clk fails at SS |
+| Skew, every domain | 80 ps | core_clk 83.0 ps at SS; rx_clk at most 57.3; reg_clk 1.1 (cts-2) | open: core_clk fails at SS |
+| Gray pointer buses: data path / bit spread | 700 ps / 150 ps | worst 134.2 ps / 122.0 ps at SS (cts-2, placement parasitics) | met before routing |
 | Utilisation | 53% | 53% at the floorplan; 55% placed with taps and repair buffers (place-2) | floorplan met |
 | Aspect ratio, west edge long | height/width <= 1.3 | 185.8 / 154.2 um = 1.205 (place-2) | met |
 | Signal layers | M1 to M7 | routing layers M2 to M7 set; not routed | open |
@@ -62,8 +62,12 @@ Closed:
 
 Open:
 
-- Clock trees, routing, GDS, hold, IR drop, the per-domain clock report and the Gray bus report:
-  not run. Scripts for the clock tree and routing stages exist but have not completed a run.
+- Clock trees: built (run cts-2, `runs/cts.rst`), with setup and hold met at SS and FF on
+  placement parasitics, but core_clk misses its insertion (513 ps) and skew (83 ps) limits at SS;
+  the placed core_clk trunk of the specification is not built yet.
+- Routing: global route without overflow, but timing there misses setup by about 100 ps at SS and
+  hold by up to 187 ps at FF, so detailed routing, GDS, IR drop and the whole sign-off run have not
+  been run.
 - Gate-level simulation, equivalence, crossings in shift mode, the scan shift simulation and the
   four-state simulation: not run.
 - 1,798 pins of the `scan_en` tree exceed the 200 ps transition limit by at most 0.8 ps after
