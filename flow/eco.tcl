@@ -7,6 +7,19 @@ source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/fill.tcl
 
 read_stage_corners $build_dir/route.odb $timing_corners
+
+# Extracted parasitics, then the constraints
+# Extracted in a session of their own and read here for each corner: a single
+# read in a session of several corners left hold at FF 6 ps away from the
+# sign-off figure. The SDC comes after them because its port budgets count
+# from the register whose clock arrival lies nearest the mean, and that
+# register is chosen when the SDC is read: read before the parasitics, it was
+# chosen on a tree without wires, and the stage saw hold from scan_in[13] met
+# by 4.2 ps where sign-off, which reads its parasitics first, found -9.4 ps
+# (run final-3).
+foreach corner $timing_corners {
+  read_spef -corner $corner $build_dir/route.spef
+}
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -24,8 +37,14 @@ set eco_route_attempts 3
 # Last pass of each attempt, as in the route stage; the router stops earlier
 # when no violation is left
 set eco_route_passes   30
-# Setup margin of the repair on extracted wires, in ps
-set eco_setup_margin   5
+# Setup margin of the repair on extracted wires, in ps. The repair sees its
+# new nets without wires: in run final-3 a path repaired to +5.4 ps at SS
+# ended at -3.0 ps once they were routed.
+set eco_setup_margin   15
+# Slew margin of the electrical repair, in percent of the limit. Wires that
+# the detailed router changes are timed with their old parasitics: in run
+# final-3 three pins repaired under 200 ps ended at 200.8 ps.
+set eco_slew_margin    5
 
 proc worst_slack {corner min_max} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
@@ -55,13 +74,6 @@ proc pin_net {name} {
   return [$iterm getNet]
 }
 
-# Extracted parasitics
-# Extracted in a session of their own and read here for each corner: a single
-# read in a session of several corners left hold at FF 6 ps away from the
-# sign-off figure.
-foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/route.spef
-}
 report_corner_slack $report_file "routed"
 
 # Electrical, setup and hold repair
@@ -96,7 +108,7 @@ if {[worst_slack SS max] >= 0 && [worst_slack FF min] >= 0 && [worst_slack SS mi
   remove_fillers
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  repair_design -slew_margin $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]

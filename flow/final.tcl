@@ -6,8 +6,6 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
 read_stage_corners $build_dir/eco.odb $timing_corners
-set ::clock_tree_built 1
-read_constraints
 
 set report_file $report_dir/final.txt
 set spef_file   $build_dir/final.spef
@@ -29,6 +27,13 @@ write_spef $spef_file
 foreach corner $timing_corners {
   read_spef -corner $corner $spef_file
 }
+
+# Constraints after the parasitics, as sign-off reads them: the port budgets
+# count from the register nearest the mean clock arrival, chosen when the SDC
+# is read (run final-3 read them before and saw hold at FF 13.6 ps too good on
+# scan_in[13])
+set ::clock_tree_built 1
+read_constraints
 report_corner_slack $report_file "extracted"
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $report_file
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_file
