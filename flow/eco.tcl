@@ -46,6 +46,11 @@ set eco_setup_margin   15
 # final-3 three pins repaired under 200 ps ended at 200.8 ps.
 set eco_slew_margin    5
 
+# Margin in ps inside sign-off's limit on a port register's distance from its
+# clock's mean arrival, and the most pad buffers one clock pin may take
+set eco_port_margin    8
+set eco_port_pads_max  3
+
 proc worst_slack {corner min_max} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
 }
@@ -55,6 +60,72 @@ proc report_line {text} {
   set out [open $report_file a]
   puts $out $text
   close $out
+}
+
+# Registers on port paths, by instance name: their clock pins. They end
+# paths from the data inputs or start paths to the outputs, in the mode's
+# case analysis.
+proc port_register_pins {} {
+  set clock_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set clock_pins [get_full_name [$pin instance]] $pin
+  }
+  set found {}
+  set ends   [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -trace_arcs enabled]
+  set starts [get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs enabled]
+  foreach pin [concat $ends $starts] {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set name [get_full_name $inst]
+    if {[dict exists $clock_pins $name]} {
+      dict set found $name [dict get $clock_pins $name]
+    }
+  }
+  return $found
+}
+
+# Signed distance in ps of a clock pin's arrival from its clock's mean, at
+# the corner where it lies furthest, by the measure of the SDC's port budgets
+proc mean_offset {pin clock means} {
+  sta::worst_slack_cmd max
+  set vertex   [lindex [$pin vertices] 0]
+  set arrivals [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+  set worst 0.0
+  dict for {corner time} [dict get $arrivals $clock] {
+    set offset [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+# Port registers further from their clock's mean than the limit less the
+# margin: a list of {clock pin offset target}
+proc port_registers_off {} {
+  global eco_port_margin
+  set registers [port_register_pins]
+  set off {}
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure [get_name $clock]] name arrivals means
+    if {![dict size $means]} {
+      continue
+    }
+    set period [get_property $clock period]
+    set target [expr {max(0.05 * $period, 30.0) - $eco_port_margin}]
+    dict for {inst_name pin} $registers {
+      if {![dict exists $arrivals $pin]} {
+        continue
+      }
+      set offset [mean_offset $pin $name $means]
+      if {abs($offset) > $target} {
+        lappend off [list $name $pin $offset $target $means]
+      }
+    }
+  }
+  return $off
 }
 
 # Net of an instance pin or a port, as the detailed router names it
@@ -84,8 +155,10 @@ report_corner_slack $report_file "routed"
 # the global route starts only after the repair.
 set slew_violations [sta::max_slew_violation_count]
 report_line "slew           $slew_violations pins over their limit on the routed wires"
+set ports_off [port_registers_off]
+report_line "port registers [llength $ports_off] further from their clock's mean than the limit less $eco_port_margin ps"
 if {[worst_slack SS max] >= 0 && [worst_slack FF min] >= 0 && [worst_slack SS min] >= 0
-    && $slew_violations == 0} {
+    && $slew_violations == 0 && [llength $ports_off] == 0} {
   report_line "no repair: timing and slew met on the routed wires"
   write_stage eco
 } else {
@@ -106,6 +179,46 @@ if {[worst_slack SS max] >= 0 && [worst_slack FF min] >= 0 && [worst_slack SS mi
   # the scan inputs in the functional mode too, and final-2 missed hold by
   # 9.2 ps at FF from scan_in[13] to a scan input that this stage had not seen.
   remove_fillers
+
+  # Port registers near their clock's mean arrival
+  # Sign-off holds each register on a port path within 5% of its clock's
+  # period, or 30 ps, of the clock's mean register arrival at every corner.
+  # The ECO's own reroute moved a lane reset synchroniser's first stage from
+  # 43.2 to 46.0 ps early at SS, over the 44.4 ps of core_clk (runs final-3
+  # and final-4). An early register takes pad buffers at its clock pin, one
+  # at a time, before the repair, so that hold is repaired against the new
+  # arrival; a late one cannot be helped here and is reported.
+  set pads 0
+  foreach entry $ports_off {
+    lassign $entry clock pin offset target means
+    set pin_name [get_full_name $pin]
+    if {$offset > 0} {
+      report_line [format "port register %s %.1f ps after the mean of %s, over %.1f ps" $pin_name $offset $clock $target]
+      continue
+    }
+    set flop [sta::sta_to_db_inst [$pin instance]]
+    set clock_input [$flop findITerm [get_name [$pin port]]]
+    set count 0
+    while {$offset < -$target && $count < $eco_port_pads_max} {
+      set name  eco_clkpad_[$flop getId]_$count
+      set pad   [odb::dbInst_create $block [[ord::get_db] findMaster $clock_pad_buffer] $name]
+      lassign [$flop getLocation] x y
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$pad findITerm A] connect [$clock_input getNet]
+      [$pad findITerm Y] connect $net
+      $clock_input disconnect
+      $clock_input connect $net
+      incr count
+      incr pads
+      set offset [mean_offset [get_pins $pin_name] $clock $means]
+    }
+    report_line [format "port register %s %d pads, now %.1f ps from the mean of %s" $pin_name $count $offset $clock]
+  }
+  report_line "port pads      $pads"
+
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $eco_slew_margin
