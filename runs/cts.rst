@@ -62,3 +62,79 @@ setup by about 97 ps at SS and hold by about 88 ps at FF, and the repair at glob
 worse after the incremental reroute (route-3: -108.5 ps and -186.8 ps). The stage's guard stopped
 before detailed routing, as it should with timing that far off. The cause is not found. No
 detailed route, DRC count, GDS or sign-off run exists yet.
+
+4. cts-4: a fourth attempt on core_clk
+======================================
+
+The scripted trunk of runs final-2 to final-4 leaves core_clk at 404.5 ps of insertion and
+103.3 ps of skew at SS (limits 350 ps and 80 ps). Runs cts-4A to cts-4G built the tree stage alone
+on run final-3's placement (4 threads) to find the cause and try changes before any route. They
+ran in their own build folder; the scripts of run G are commit a2477fc on branch cts-4, which is
+not on main.
+
+Calibration: the clock report on final-3's own tree-stage database, placement estimate, against
+its routed figures (extracted):
+
+================  ============  ========  ==========  ========
+core_clk           insertion    mean      earliest    skew
+================  ============  ========  ==========  ========
+SS, tree stage     413.9 ps     369.1 ps  323.7 ps    90.2 ps
+SS, routed         404.5 ps     349.7 ps  301.3 ps    103.3 ps
+FF, tree stage     268.7 ps     233.1 ps  209.6 ps    59.2 ps
+FF, routed         256.8 ps     217.0 ps  191.7 ps    65.1 ps
+================  ============  ========  ==========  ========
+
+At SS the tree-stage figure reads insertion 9.4 ps high and skew 13.1 ps low: routed, the
+branches with long trunk legs came out 20 to 25 ps faster than estimated, the padded branches only
+12 to 15 ps faster.
+
+Cause, read from final-3's routed tree at SS:
+
+- The small-gate branch is the slowest, and every other branch is padded up to it with BUFx4
+  pads of 26 to 38 ps each (up to four a branch). Its latest sink (``u_deskew.slot_data[606]``,
+  403.7 ps) passes the mux (35.8 ps), the root (34.9), two trunk repeaters (37.7 and 29.9 with
+  their wires), a pad (32.5), the gate tap (25.6), a cluster buffer (34.0), the pair gate ICGx5
+  (50.7, with 84.8 ps of slew at its clock input after 20.1 ps of wire) and its leaf BUFx8
+  (54.9).
+- The earliest sink (a free flop of quadrant 0, 301.3 ps) passes the mux, the root, one
+  repeater, the tap and four tree levels of 29 to 32 ps.
+- The legs of 180 and 184 um to the small-gate taps took a second repeater at the 90 um hop.
+- Each flop tap drove only the tree builder's root buffer below it, two levels where one does;
+  the large gates the same.
+- Pads were measured before their new nets had wire estimates, and a pad could overshoot the
+  target (gate ``g_r1[4]``: 11.7 ps past it at the tree stage, 387 to 400 ps routed).
+- The deskew pair gates stand 47 to 74 um from their flops; the 170 gates more than 30 um away
+  average 366.3 ps at the tree stage against 351.7 ps for the rest, and set the latest sinks.
+
+Runs (figures: core_clk insertion / mean / earliest / skew in ps at the tree-stage estimate; the
+stage's own slack after repair; hold buffers added by the stage):
+
+=====  ======================================  =========================  =========================  ======================  ========
+Run    Change                                  SS                         FF                         Setup SS / hold SS /    Hold
+                                                                                                     hold FF (ps)            buffers
+=====  ======================================  =========================  =========================  ======================  ========
+A      every gate moved to its flops; tap      stopped during the setup   -                          -253.0 before repair    -
+       takes its tree's root                   repair
+B      tap and large-gate root merge;          418.6/379.6/332.6/86.0     259.9/240.5/214.5/45.5     +10.2 / +10.9 / +3.7    2,151
+       100 um hop
+C      B with 90 um hop, 30 ps gate slew       413.1/382.4/331.1/82.1     264.3/242.1/212.2/52.1     +9.3 / +5.2 / +3.6      2,422
+D      B with pads added in rounds, wires      385.6/359.3/332.6/53.0     255.6/228.7/205.7/49.8     +9.6 / +15.8 / +3.7     2,054
+       estimated after each round
+E      D with 169 far gates moved              397.0/372.7/333.1/63.9     255.9/235.1/213.3/42.6     +8.9 / +14.5 / +3.6     1,985
+F      E with 110 um hop                       384.7/357.4/337.6/47.1     248.6/227.4/205.0/43.6     +9.3 / +12.4 / +2.6     1,975
+G      D with 65 ps slew at the macro leaves   385.6/359.3/332.6/53.0     255.6/228.7/205.7/49.8     +9.6 / +15.8 / +3.7     2,046
+=====  ======================================  =========================  =========================  ======================  ========
+
+final-3's own tree stage: +9.5 / +9.9 / +3.6 ps and 2,222 hold buffers. Every rx_clk and reg_clk
+passes in runs B to G with final-3's figures. Moving the far gates (E, F) gained no insertion and
+took the worst setup before repair from -141.5 to about -290 ps; in E the moved gates joined the
+quadrant 1 tap, whose leg passed 200 um and took two repeaters again. G keeps D's structure and
+limits the macro leaves' slew, since D read 66.9 ps of clock slew at TT on the result RAM's clock
+pin with the placement estimate (G: 56.7 ps; final-3: 58.9 ps on the same estimate).
+
+Run G skew passes with margin at the tree stage; insertion is 35.6 ps over. Calibrated by the
+figures above, the routed tree would read about 376 ps and 66 ps at SS. What remains is the
+deskew pair gates' distance from their flops, which placement sets. The global route stage on
+run D's tree stopped with GRT-0183 (heap underflow in 3D maze routing on data net
+``cap_wdata[94]``) inside the repair's incremental route; before the repair it read setup at SS
+-22.6 ps and hold at FF -3.6 ps. Whether the tree caused the stop is not known.

@@ -44,6 +44,14 @@ final-2    b380393  final      -15.8      -64.2     -9.2 FF   0 at 0.3   0      
                                                                                                    slack, electrical
 final-3    6a65ff9  final      -3.0       -3.0      -9.4 FF   0 at 0.3   0         -               signoff-4: FAIL
                                                                                                    slack, electrical
+cts-4A..G  a2477fc  cts        +9.6 (G)   0.0       +3.7 FF   -          -         -               tree stage only;
+                                                                                                   core_clk 385.6 /
+                                                                                                   53.0 ps at SS (G)
+final-4a   2960326  final      +14.2      0.0       +2.9 FF   0 at 0.3   0         11,372          signoff-5: FAIL
+                                                                                                   (stale pending
+                                                                                                   rows), port skew
+final-4    28995b2  final      +14.2      0.0       +2.9 FF   0 at 0.3   0         11,372          signoff-6: PASS;
+                                                                                                   release 1.0
 =========  =======  =========  =========  ========  ========  =========  ========  ==============  ================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in

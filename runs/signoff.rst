@@ -127,3 +127,33 @@ setup at SS -15.8 ps on 11 endpoints of the capture read, hold at FF -9.2 ps and
 from ``scan_in[13]`` to a scan input, and 90 pins over 200 ps of transition at SS (worst
 236.1 ps). The pending list was emptied after this run. ``runs/signoff.csv`` holds the run's
 figures as the command recorded them.
+
+7. signoff-5 and signoff-6 on final-4a and final-4
+==================================================
+
+Sign-off runs signoff-5 and signoff-6 are the ``signoff run --record`` parts of the
+``make signoff`` runs final-4a and final-4 (``runs/final-4.rst``), 1,504 s and 1,440 s on 8 jobs.
+signoff-5's last line::
+
+    SIGNOFF FAIL rxeq (not signed off): 24 passed; failed: slack, clocks, electrical
+
+slack and electrical printed only "nothing fails under the pending row ...: remove the row"; the
+clocks check failed ``port_skew/func/SS/core_clk`` (46.0 ps, at most 44.4 ps). The pending list
+was emptied, and the ECO pads such registers since final-4. signoff-6's last line::
+
+    SIGNOFF PASS rxeq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds signoff-6's figures as the command recorded them.
+
+8. signoff-7: the release run
+=============================
+
+``signoff run signoff/rxeq.toml -j 6 -D build=<final-4's build folder> --release`` from the main
+checkout at commit 28995b2, 1,727 s. It ran the lock check (the locked limits equal
+``signoff/rxeq.limits.toml``) and the record check (every figure within its tolerance of
+``runs/signoff.csv``) besides the checks of signoff-6, with the same figures. Its last line::
+
+    SIGNOFF PASS rxeq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Nothing was listed as open, and ``signoff/pending`` is empty. The project's clock report, which
+the command does not run, fails core_clk at SS on the same database (``runs/final-4.rst``).
