@@ -40,9 +40,10 @@ the sum of their 2 um halos. Metal 5 to 7 route over every macro.
 
 Every pin is placed by the floorplan stage at the die edge, on the routing track nearest its
 computed position. The positions below were read from the database of the floorplan stage of
-commit 905918a, whose floorplan script and settings the release run final-2 uses unchanged. Pins
-on the west and east edges alternate between M4 and M6; pins on the north and south edges are on
-M5. Every pin is 0.192 um deep. The pins of each edge are listed below.
+commit 905918a, whose floorplan script and settings the release run final-4 uses unchanged (its
+build folder kept the floorplan stage of run final-2). Pins on the west and east edges alternate
+between M4 and M6; pins on the north and south edges are on M5. Every pin is 0.192 um deep. The
+pins of each edge are listed below.
 
 =======  =====  ======  ================  ===============================================================
 Edge     Pins   Layers  Span (um)         Contents, in order from south to north or west to east
@@ -125,24 +126,26 @@ same arrivals. The mean arrival is the mean, over the domain's flop clock pins, 
 the early and late arrival; port budgets count from it (section 4.1).
 
 The figures of the release run are listed below. Insertion, skew and mean arrival come from the
-clock report of run final-2 (``make signoff-clock-report``); the scan_clk mean arrival comes from
-sign-off run signoff-3, since the clock report covers the functional clocks only.
+clock report of run final-4 (``make signoff-clock-report``); the scan_clk mean arrival comes from
+sign-off run signoff-6 (figures clock_arrival_scan_clk_shift), since the clock report covers the
+functional clocks only. The functional mean arrivals of signoff-6 (figures clock_arrival_*) agree
+with the clock report's to 0.1 ps.
 
 =========  =============  =============  =============  =============  =============  =============
 Domain     Insertion SS   Skew SS        Insertion FF   Skew FF        Mean arrival   Mean arrival
                                                                        SS             FF
 =========  =============  =============  =============  =============  =============  =============
-core_clk   404.6 ps       103.3 ps       256.8 ps       65.1 ps        323.0 ps       201.3 ps
-rx_clk0    266.7 ps       39.0 ps        146.5 ps       19.1 ps        222.7 ps       126.8 ps
-rx_clk1    319.7 ps       55.2 ps        172.3 ps       31.4 ps        282.7 ps       152.9 ps
+core_clk   404.4 ps       106.7 ps       256.7 ps       67.9 ps        322.4 ps       200.8 ps
+rx_clk0    265.8 ps       38.6 ps        146.2 ps       18.8 ps        222.5 ps       126.7 ps
+rx_clk1    318.7 ps       55.3 ps        171.9 ps       31.5 ps        282.1 ps       152.6 ps
 rx_clk2    236.4 ps       28.4 ps        135.0 ps       18.8 ps        204.0 ps       115.0 ps
-rx_clk3    327.8 ps       45.6 ps        175.6 ps       30.0 ps        286.8 ps       153.2 ps
+rx_clk3    325.7 ps       45.4 ps        174.5 ps       29.9 ps        284.8 ps       152.2 ps
 rx_clk4    253.5 ps       26.7 ps        142.7 ps       17.3 ps        220.4 ps       122.9 ps
-rx_clk5    282.9 ps       29.3 ps        157.8 ps       19.7 ps        246.3 ps       135.8 ps
-rx_clk6    238.4 ps       21.4 ps        134.9 ps       13.4 ps        209.2 ps       117.7 ps
-rx_clk7    270.5 ps       22.6 ps        151.4 ps       14.3 ps        240.4 ps       133.2 ps
+rx_clk5    282.9 ps       29.5 ps        157.9 ps       19.9 ps        246.2 ps       135.7 ps
+rx_clk6    238.4 ps       21.3 ps        134.9 ps       13.4 ps        209.1 ps       117.7 ps
+rx_clk7    270.0 ps       22.6 ps        151.1 ps       14.3 ps        240.0 ps       133.0 ps
 reg_clk    168.0 ps       11.3 ps        88.4 ps        8.6 ps         147.2 ps       75.6 ps
-scan_clk   -              -              -              -              560.7 ps       -
+scan_clk   -              -              -              -              560.0 ps       322.0 ps
 =========  =============  =============  =============  =============  =============  =============
 
 3.3 Balancing at the top
@@ -192,9 +195,15 @@ Chains 0 to 7 run on rx_clk0 to rx_clk7, chain 8 on reg_clk and chains 9 to 15 o
 (specification, section 10). In functional mode the scan ports reach only scan pins, so their
 budgets only keep every path constrained.
 
-Registers on port paths lie within 30 ps of their tree's mean arrival (specification,
-section 11.2), so a budget that counts from the mean arrival holds at each such register within
-that distance.
+Registers on port paths lie within 5% of their clock's period, or 30 ps where that is more, of
+their tree's mean arrival (specification, section 11.2): 44.4 ps on core_clk, 50.0 ps on
+rx_clk<i> and 500 ps on reg_clk and scan_clk. A budget that counts from the mean arrival holds at
+each such register within that distance. In sign-off run signoff-6 the register furthest from its
+clock's mean in functional mode is ``u_deskew.os_lane[1]``, 38.5 ps before core_clk's mean at SS
+(25.6 ps at TT, 19.2 ps at FF); the clocks check passes. The furthest register of any rx_clk<i>
+lies 14.2 ps from its mean (rx_clk3 at SS), and that of reg_clk 9.4 ps. In shift mode the
+furthest register lies 249.2 ps before the mean arrival of ``scan_clk`` at SS. The top that
+counts its budgets from the mean arrival keeps these distances in its margin.
 
 4.2 Shift mode
 --------------
@@ -224,7 +233,7 @@ one ``BUFx2_ASAP7_75t_L`` beside its pin, and each of the 220 outputs is driven 
 inputs. The eleven clock inputs have no port buffer. Each functional clock drives its own scan
 clock mux directly, and ``scan_clk`` drives the ten muxes through buffers of its own. The block's
 nets are constrained to a maximum transition of 200 ps and a maximum fanout of 32. Whether the
-release meets them is the electrical check of sign-off run signoff-3 (section 9).
+release meets them is the electrical check of sign-off run signoff-6 (section 9).
 
 5. Resets
 =========
@@ -269,28 +278,28 @@ specification, section 9.2, limits each bus to 700 ps of data path and 150 ps of
 arrivals at the first synchroniser stage, at SS and FF; section 11.2 defines the spread over the
 20 ordered bit pairs with the common clock path pessimism of the two launching registers removed.
 
-The figures of the release run are listed below, from the Gray report of run final-2
+The figures of the release run are listed below, from the Gray report of run final-4
 (``make signoff-gray-report``, extracted parasitics). Each cell gives the data path and the spread.
 
 =============================  ===========================  ===========================  =============
 Bus                            SS: data path, spread        FF: data path, spread        Verdict
 =============================  ===========================  ===========================  =============
-``g_lane[0].u_ebuf.wr_gray``   204.5 ps, 108.2 ps           101.1 ps, 50.9 ps            pass
-``g_lane[0].u_ebuf.rd_gray``   202.5 ps, 49.1 ps            100.0 ps, 21.5 ps            pass
-``g_lane[1].u_ebuf.wr_gray``   156.4 ps, 69.9 ps            78.6 ps, 34.8 ps             pass
+``g_lane[0].u_ebuf.wr_gray``   204.5 ps, 108.0 ps           101.1 ps, 50.8 ps            pass
+``g_lane[0].u_ebuf.rd_gray``   202.6 ps, 52.0 ps            100.0 ps, 22.2 ps            pass
+``g_lane[1].u_ebuf.wr_gray``   156.3 ps, 69.9 ps            78.6 ps, 34.7 ps             pass
 ``g_lane[1].u_ebuf.rd_gray``   123.9 ps, 40.6 ps            62.9 ps, 20.3 ps             pass
-``g_lane[2].u_ebuf.wr_gray``   222.5 ps, 122.8 ps           113.0 ps, 62.4 ps            pass
-``g_lane[2].u_ebuf.rd_gray``   215.7 ps, 54.3 ps            108.2 ps, 23.9 ps            pass
-``g_lane[3].u_ebuf.wr_gray``   128.8 ps, 48.4 ps            66.3 ps, 24.7 ps             pass
+``g_lane[2].u_ebuf.wr_gray``   222.4 ps, 122.7 ps           112.9 ps, 62.4 ps            pass
+``g_lane[2].u_ebuf.rd_gray``   214.9 ps, 53.1 ps            107.5 ps, 23.2 ps            pass
+``g_lane[3].u_ebuf.wr_gray``   128.8 ps, 48.3 ps            66.3 ps, 24.7 ps             pass
 ``g_lane[3].u_ebuf.rd_gray``   139.4 ps, 63.4 ps            69.7 ps, 29.9 ps             pass
 ``g_lane[4].u_ebuf.wr_gray``   148.3 ps, 55.1 ps            75.2 ps, 27.6 ps             pass
 ``g_lane[4].u_ebuf.rd_gray``   130.7 ps, 41.9 ps            65.5 ps, 20.9 ps             pass
 ``g_lane[5].u_ebuf.wr_gray``   142.4 ps, 39.7 ps            72.3 ps, 19.5 ps             pass
-``g_lane[5].u_ebuf.rd_gray``   130.9 ps, 100.3 ps           66.1 ps, 46.9 ps             pass
+``g_lane[5].u_ebuf.rd_gray``   131.0 ps, 106.5 ps           66.1 ps, 51.3 ps             pass
 ``g_lane[6].u_ebuf.wr_gray``   140.3 ps, 52.7 ps            71.1 ps, 26.7 ps             pass
 ``g_lane[6].u_ebuf.rd_gray``   136.0 ps, 54.2 ps            68.8 ps, 27.5 ps             pass
-``g_lane[7].u_ebuf.wr_gray``   198.7 ps, 84.4 ps            98.9 ps, 40.8 ps             pass
-``g_lane[7].u_ebuf.rd_gray``   164.4 ps, 64.0 ps            83.3 ps, 32.9 ps             pass
+``g_lane[7].u_ebuf.wr_gray``   198.7 ps, 84.3 ps            98.9 ps, 40.7 ps             pass
+``g_lane[7].u_ebuf.rd_gray``   164.4 ps, 65.6 ps            83.3 ps, 33.6 ps             pass
 =============================  ===========================  ===========================  =============
 
 Every Gray bus lies inside the block, so the top has no part in these figures. They are given
@@ -316,10 +325,10 @@ Macro                      Count      Assumed,     Assumed,
 total                      18                      20.4 mW
 =========================  =========  ===========  ===========
 
-In sign-off run signoff-2 (run final-1's layout), each capture macro drew 5.85 mW of Liberty power
+In sign-off run signoff-6 (run final-4's layout), each capture macro drew 5.85 mW of Liberty power
 over the workload and was given 7.05 mW in the IR analysis, and each single-port macro 3.16 mW and
-3.76 mW. The IR figure therefore rests on more macro power than the specification's assumption
-alone.
+3.76 mW (the power check's per-instance table and the ir check's instance powers). The IR figure
+therefore rests on more macro power than the specification's assumption alone.
 
 7.2 Power and IR figures
 ------------------------
@@ -327,7 +336,7 @@ alone.
 Power is taken at TT in functional mode over the bench's sustained workload, whose switching
 activity comes from a simulation without cell delays, so glitch power is left out. Static IR drop
 is taken with the same powers and ideal supplies on the block's M6 supply pins. The figures of the
-release run are listed below, from sign-off run signoff-3 (power and ir checks).
+release run are listed below, from sign-off run signoff-6 (power and ir checks).
 
 ===============================  ==============  ==================================================
 Figure                           Value           Note
@@ -337,8 +346,8 @@ macros                           120.3 mW        Liberty power of the 18 macros 
                                                  assumed (section 7.1)
 clock network                    11.3 mW
 leakage                          2.4 mW
-static IR drop, VDD              1.28%, 9.0 mV   at a core_clk trunk tap, (71.5, 133.7) um
-static IR drop, VSS              1.85%, 12.9 mV  at a core_clk trunk tap, (71.5, 133.4) um
+static IR drop, VDD              1.25%, 8.7 mV   at a core_clk trunk tap, (71.5, 133.7) um
+static IR drop, VSS              1.81%, 12.7 mV  at a core_clk trunk tap, (71.5, 133.4) um
 ===============================  ==============  ==================================================
 
 The limit is 3% per rail (specification, section 11.3). The block's drop counts from its own M6
@@ -391,8 +400,8 @@ The views of the release are listed below with the run that wrote them.
 =====================  ==============================================
 Views                  Run
 =====================  ==============================================
-all of section 8.1     ``make views`` on run final-2's database,
-                       after its ``make signoff``
+all of section 8.1     ``make views`` on run final-4's database,
+                       after its sign-off run signoff-6
 =====================  ==============================================
 
 8.2 Reading the views
@@ -452,28 +461,40 @@ folder.
 9. Sign-off state
 =================
 
-The state of the release is that of sign-off run signoff-3 on run final-2's files, and of the
-project's own reports in ``make signoff``. It is listed below.
+The state of the release is that of sign-off run signoff-6 on run final-4's files, and of the
+project's own reports in ``make signoff`` of run final-4. The release sign-off run signoff-7
+(``signoff run --release``) ran on the same files. The state is listed below.
 
-===============================  ==============  ==================================================
-Figure                           Value           Source
-===============================  ==============  ==================================================
-verdict                          SIGNOFF FAIL    signoff-3, last line; the block is not signed off
-checks open                      slack,          signoff-3; rtl, routing, drc, lvs and clocks
-                                 electrical      failed only on stale pending rows
-setup slack, func, SS            -15.8 ps        signoff-3, slack check (capture read)
-hold slack, func, worst corner   -9.2 ps, FF     signoff-3, slack check (from scan_in[13])
-hold slack, shift, worst corner  +3.9 ps, FF     signoff-3, slack check
-router markers                   0               signoff-3, routing check
-DRC beyond a stock block         0               signoff-3, drc check (64 of 320 windows)
-LVS                              no short, open  signoff-3, lvs check (metal traced to
-                                                 the cells' pins; no device extraction)
-pins over 200 ps of transition   90 at SS        signoff-3, electrical check (worst 236.1 ps)
-clock report, SS and FF          fail at SS      section 3.2: core_clk 404.6 ps, 103.3 ps
-Gray report, SS and FF           pass            section 6
-scan flush, 16 chains            pass            ``make scan_flush`` on final-2's database,
-                                                 and its failure test
-===============================  ==============  ==================================================
+===============================  ================  ==================================================
+Figure                           Value             Source
+===============================  ================  ==================================================
+verdict                          SIGNOFF PASS      signoff-6, last line: 27 checks pass, 7 do not
+                                                   apply (lock, frozen, antenna, rebuilt, levels,
+                                                   faults, record)
+release verdict                  SIGNOFF PASS      signoff-7 (``--release``), last line: 29
+                                                   checks pass, lock and record among them
+checks open                      none              signoff-6
+setup slack, func, SS            +14.2 ps          signoff-6, slack check (engine 2,
+                                                   ``hist_sample`` to ``e1_product``)
+hold slack, func, worst corner   +2.9 ps, FF       signoff-6, slack check (deskew,
+                                                   ``head_data`` to ``slot_data``)
+hold slack, shift, worst corner  +3.9 ps, FF       signoff-6, slack check
+router markers                   0                 signoff-6, routing check
+DRC beyond a stock block         0                 signoff-6, drc check (64 of 320 windows)
+LVS                              no short, open    signoff-6, lvs check (metal traced to
+                                                   the cells' pins; no device extraction)
+pins over 200 ps of transition   0                 signoff-6, electrical check (worst 192.9 ps
+                                                   at SS)
+clock report, SS and FF          fail at SS        section 3.2: core_clk 404.4 ps, 106.7 ps
+Gray report, SS and FF           pass              section 6
+scan flush, 16 chains            pass              ``make scan_flush`` on final-4's database,
+                                                   and its failure test
+===============================  ================  ==================================================
+
+Sign-off's clocks check does not measure insertion delay or skew against the specification's
+limits; the project's clock report does. The block therefore does not meet the specification,
+section 11.2, on core_clk at SS (404.4 ps of insertion against 350 ps, 106.7 ps of skew against
+80 ps), although signoff-6 passes.
 
 10. Estimates
 =============
@@ -486,8 +507,8 @@ estimate. They are listed below.
 Figure                    What it rests on
 ========================  ======================================================================
 power                     the macros' typical Liberty power tables, plus the assumed powers of
-                          section 7.1; the macros drew 120.3 mW of 159.4 mW in sign-off run
-                          signoff-2 (run final-1's layout)
+                          section 7.1; the macros drew 120.3 mW of 157.7 mW in sign-off run
+                          signoff-6 (run final-4's layout)
 IR drop                   the same macro powers, drawn at the macro instances
 macro path timing         the macros' typical view, which stands for every corner with a 10%
                           derate early and late, on setup and hold at SS and FF of every path to
