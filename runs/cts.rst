@@ -138,3 +138,24 @@ deskew pair gates' distance from their flops, which placement sets. The global r
 run D's tree stopped with GRT-0183 (heap underflow in 3D maze routing on data net
 ``cap_wdata[94]``) inside the repair's incremental route; before the repair it read setup at SS
 -22.6 ps and hold at FF -3.6 ps. Whether the tree caused the stop is not known.
+
+5. final-5: branch cts-4 through the flow
+=========================================
+
+Run final-5 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of branch cts-4
+(commit a2477fc; its config change reruns every stage). Synthesis to the tree stage ran as in
+final-2 (the tree stage as cts-4G, 745 s under load). The global route stage stopped three times:
+
+- a2477fc (grt reads the SDC after a placement estimate): GRT-0183, heap underflow in 3D maze
+  routing on data net ``cap_wdata[94]``, in the first iteration of the resizer's electrical
+  repair inside the incremental route, as in cts-4D. Before the repair: setup at SS -22.6 ps,
+  hold at FF -3.6 ps, no overflow.
+- 604479f (the repair outside an incremental route, a whole route after it): the same stop on the
+  same net, since the resizer reroutes each net it changes when it times on global-route
+  parasitics.
+- 17dd400 (the repair on the placement estimate, a whole route after it): no stop, 16 hold
+  buffers, but setup at SS -23.1 ps after the repair, below the stage's floor of -20 ps, so the
+  stage wrote no database, as it should.
+
+The fourth try leaves that one net untouched by the repair (``set_dont_touch``), with the repair
+on global-route parasitics inside the incremental route again.

@@ -52,6 +52,9 @@ final-4a   2960326  final      +14.2      0.0       +2.9 FF   0 at 0.3   0      
                                                                                                    rows), port skew
 final-4    28995b2  final      +14.2      0.0       +2.9 FF   0 at 0.3   0         11,372          signoff-6: PASS;
                                                                                                    release 1.0
+final-5    17dd400  grt        -23.1      -2,418.6  -3.6 FF   0 at 0.3   -         -               branch cts-4;
+                                                                                                   grt below its
+                                                                                                   floor (3 tries)
 =========  =======  =========  =========  ========  ========  =========  ========  ==============  ================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
@@ -61,6 +64,8 @@ macros. The clock tree runs are in ``runs/cts.rst``. From place-3 on, the runs a
 ``runs/place-3.rst`` and ``runs/route.rst`` (section 4); r3 and r4-cts ran stage by stage in their
 own build folders with the scripts of the commit named; cts-3, grt-3 and route-7 in build/rxeq.
 Timing of the cts and grt rows is the stage's own report after repair, at SS for setup.
+final-4a and final-4 are in ``runs/final-4.rst``; cts-4 and final-5 in ``runs/cts.rst``
+(sections 4 and 5).
 
 2. place-0: Gray pointer query
 ==============================

@@ -8,36 +8,39 @@ macros, evaluates 28 receiver settings against each window with a 4-tap FIR and 
 model, and issues one coefficient request a lane. It is built in ASAP7 at a 1,125 MHz core clock
 with 18 macros.
 
-![routed layout of run final-3: lane strip west, the 4 x 4 capture macro array, engines and control east, deskew south-east; no router violation](runs/final-3/layout.png)
+![routed layout of run final-4, release 1.0: lane strip west, the 4 x 4 capture macro array, engines and control east, deskew south-east; no router violation](runs/final-4/layout.png)
 
-**Not signed off.** The figures below come from run final-3 (`runs/final-3.rst`): a
-`make signoff` of commit 6a65ff9 whose build folder kept synth to route of run final-2, one
-`make signoff` from a clean checkout (`runs/final-2.rst`), since no input of those stages changed.
-Its sign-off run signoff-4 (recorded in `runs/signoff.csv`) gives SIGNOFF FAIL: 25 checks pass,
-and slack (setup -3.0 ps on one endpoint at SS, hold -9.4 ps at FF on a scan input) and electrical
-(3 pins over 200 ps by at most 0.8 ps) fail. The project's clock report fails core_clk at SS.
-Release 1.0 is not named.
+**Release 1.0** is run final-4 (`runs/final-4.rst`): `make signoff SIGNOFF_FLAGS=--record` of
+commit 28995b2, whose build folder kept synth to route of run final-2 (one `make signoff` from a
+clean checkout, `runs/final-2.rst`), since no input of those stages changed; the ECO and final
+stages and every later part ran anew. Its sign-off run signoff-6 (recorded in `runs/signoff.csv`)
+gives **SIGNOFF PASS**, 27 checks passing. The release run signoff-7 (`signoff run --release` on
+the same database) gives SIGNOFF PASS as well, with the lock and record checks (29 checks). One customer target stays open: the project's clock
+report fails core_clk at SS (404.4 ps insertion and 106.7 ps skew against 350 ps and 80 ps), so
+`make signoff` ends with that part failed. Every figure below comes from final-4 and signoff-6
+unless the row names another run.
 
 ## Targets
 
-| Target | Limit | Measured (final-3, signoff-4 unless named) | State |
+| Target | Limit | Measured (final-4, signoff-6 unless named) | State |
 |---|---|---|---|
-| Setup, func, SS / TT / FF | slack >= 0 | -3.0 / +193.3 / +249.2 ps; one endpoint, capture read `select_lane` to `reg_rdata` | open |
-| Hold, func, SS / TT / FF | slack >= 0 | +12.8 / +0.3 / -9.4 ps, from `scan_in[13]` to a scan input; the flow's own timing shows it met | open |
-| Setup and hold, shift | slack >= 0 | setup +5.51 ns or more; hold +16.7 / +10.1 / +4.2 ps | met |
-| Transition | 200 ps | 3 pins over at SS, worst 200.8 ps; 90 in final-2 before the ECO repaired slew | open |
+| Setup, func, SS / TT / FF | slack >= 0 | +14.2 / +193.6 / +247.3 ps | met |
+| Hold, func, SS / TT / FF | slack >= 0 | +16.7 / +10.1 / +2.9 ps | met |
+| Setup and hold, shift | slack >= 0 | setup +5.51 ns or more; hold +16.7 / +10.1 / +3.9 ps | met |
+| Transition, capacitance, fanout | 200 ps and the kit's limits | 0 pins over; worst transition 192.9 ps at SS | met |
 | Router violations, DRC beyond a stock block, LVS | none | 0, 0 (64 of 320 windows), no short or open | met |
 | Clock slew at TT | 60 ps | 52.1 ps | met |
-| Insertion delay, every domain, SS and FF | 350 ps | core_clk 404.5 ps at SS, 256.8 at FF; rx_clk at most 327.8; reg_clk 168.0 (`runs/final-3/clock_report.txt`) | open: core_clk at SS |
-| Skew, every domain | 80 ps | core_clk 103.3 ps at SS, 65.1 at FF; rx_clk at most 55.2 | open: core_clk at SS |
-| Gray buses: data path / spread | 700 ps / 150 ps | worst 222.5 ps / 122.8 ps at SS, with the common-path credit (`runs/final-3/gray_report.txt`) | met |
+| Port registers within 5% of the period of the mean clock arrival | 44.4 ps (core_clk) | every domain within; the ECO padded one register (section 3 of the run record) | met |
+| Insertion delay, every domain, SS and FF | 350 ps | core_clk 404.4 ps at SS, 256.7 at FF; rx_clk at most 325.7; reg_clk 168.0 (`runs/final-4/clock_report.txt`) | open: core_clk at SS |
+| Skew, every domain | 80 ps | core_clk 106.7 ps at SS, 67.9 at FF; rx_clk at most 55.3 | open: core_clk at SS |
+| Gray buses: data path / spread | 700 ps / 150 ps | worst 222.4 ps / 122.7 ps at SS, with the common-path credit (`runs/final-4/gray_report.txt`) | met |
 | Utilisation at the floorplan | 53% | 52.7% in the fixed outline, ABC's buffers out; 58.4% of the core after routing | met |
 | Die area (locked goal) | at most 30,130 um2 | 158.49 x 190.08 um = 30,125.8 um2 | met |
 | Aspect ratio, west edge long | <= 1.3 | 1.205, lane pins on the west edge | met |
 | Signal layers | M2 to M7 | wires on M2 to M7 only | met |
-| SLVT share | <= 35% of cells | 0.9% (final-2, commit b380393, `make metrics`) | met |
-| Static IR drop | 3% per rail | VDD 1.28%, VSS 1.85% at 157.7 mW (TT, workload) | met |
-| Port buffers | every data port | 1,239 (BUFx2 in, BUFx4 out); the 11 clock ports on their trees | met |
+| SLVT share | <= 35% of cells | 1.0% (710 of 70,749 cells, `make metrics`) | met |
+| Static IR drop | 3% per rail | VDD 1.25%, VSS 1.81% at 157.7 mW (TT, workload) | met |
+| Port buffers | every data port | every data port buffered (electrical check); the 11 clock ports on their trees | met |
 | Turnaround | 16,000 core cycles | 14,388 (bench run workload) | met |
 | Coverage | 90% lines and branches | 99.45% / 98.61% | met |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors in `runs/mutants.rst`) | met |
@@ -45,11 +48,11 @@ Release 1.0 is not named.
 | Four-state reset run | no unknown control output | pass | met |
 | CI time | about 20 minutes | 659 s (run ci-c, commit 3e8efc7) | met |
 | Flow to GDS | one command | 76 minutes from a clean checkout (final-2, commit 905918a moved to b380393 before the ECO) | met |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL (signoff-4); slack and electrical now stand in `signoff/pending` | open |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-6); `signoff/pending` is empty | met |
 
 ## Closed and open
 
-Closed in this closure pass (`runs/runs.rst` lists the runs):
+Closed in the closure pass (`runs/runs.rst` lists the runs):
 
 - Routability (R-1, R-2): the deskew's 32-way output select is split by lane (specification,
   sections 5.2 and 13); global route holds back 0.3 of each layer, the least that predicted the
@@ -66,29 +69,31 @@ Closed in this closure pass (`runs/runs.rst` lists the runs):
 - ECO (R-6): the ECO and final stages fail when a session ends without its output, and the ECO
   runs as a scripted stage of `make` on the routed database. The cause of eco-1's missing
   database was not reproduced.
+- Slack and electrical: the ECO and final stages read the SDC after the extracted parasitics, as
+  sign-off does. The port budgets count from the register nearest the mean clock arrival, chosen
+  when the SDC is read; chosen on a tree without wires, it had hidden hold at FF -9.4 ps from
+  `scan_in[13]` (final-3). The ECO repairs setup with a 15 ps margin and slew with a 5% margin,
+  and pads port registers that lie too early against their clock's mean (final-4a had one at
+  46.0 ps against 44.4 ps).
 - Port buffers (R-7), the rtl check (R-8: synthesis had joined the engine's `e3_y` words),
   `make signoff` (R-9) and CI in 11 minutes (R-10).
 - The reset test plan (specification, section 14) with a tenth bench run.
 
-Open, each in `signoff/pending` or below with its reason:
+Open:
 
-- Setup at SS -3.0 ps on one endpoint: the ECO's setup repair saw +5.4 ps before its new nets had
-  wires (final-3).
-- Hold at FF -9.4 ps from `scan_in[13]` to a scan input: sign-off times it; the flow's ECO and
-  final stages show hold met at FF (+4.2 ps) on the same database. The cause is not found.
-- 3 pins over the transition limit by at most 0.8 ps at SS, in the deskew slot area.
-- core_clk insertion (404.5 ps) and skew (103.3 ps) at SS (R-3), in the project's clock report.
-  Attempts: the stock tree (final-1: 502.2 ps and 118.7 ps), the stock tree on the new netlist
-  (r3-cts), the scripted trunk (final-2 and final-3). The south taps sit three trunk stages from
-  the north pin, pads come in 25 to 35 ps steps, and the large gates' own trees are two or three
-  levels deep.
-- The integration notes carry final-2's figures; final-3 differs from it only by its ECO (the
-  clock and Gray tables are the same to 0.1 ps).
-- `signoff run --release` was not run, and release 1.0 is not named.
+- core_clk insertion (404.4 ps) and skew (106.7 ps) at SS (R-3), in the project's clock report;
+  FF and every other domain pass. Attempts: the stock tree (final-1: 502.2 ps and 118.7 ps), the
+  stock tree on the new netlist (r3-cts), the scripted trunk (final-2 to final-4), and a fourth
+  tree (branch cts-4, tree-stage runs cts-4A to G in `runs/cts.rst`, section 4: 385.6 ps and
+  53.0 ps at the tree stage, about 376 ps and 66 ps routed by the calibration there). On that tree the global route stage
+  stopped in its repair with the router's GRT-0183 twice, and with the repair on the placement
+  estimate it left setup at SS -23.1 ps, below the stage's floor (run final-5, `runs/cts.rst`).
+  What limits it: every branch is padded up to the slowest one, the small clock gates' branch,
+  and the deskew pair gates stand 47 to 74 um from their flops, which placement sets.
 - Two mutants of the full draw and two in control logic survive with their reasons
   (`runs/mutants.rst`); mutant 26 is equivalent by an induction outside the repository.
 
-Sizing: 61,034 cells after synthesis and 70,693 after routing at NUM_ENGINES = 4, against the
+Sizing: 61,034 cells after synthesis and 70,749 after routing at NUM_ENGINES = 4, against the
 planned 50,000; the specification (section 12) records the corrected size.
 
 ## Use
@@ -104,7 +109,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | the flow to GDS with its ECO stage, the whole sign-off run, the clock and Gray reports with their failure tests, metrics, the scan flush and its failure test and the four-state reset run; passes only on SIGNOFF PASS with every script passing; `SIGNOFF_FLAGS=--record` or `--release` goes to the command |
 | `make signoff-checks` | the same checks on the databases as they stand |
 | `make final` | the flow to the final database and GDS under `build/rxeq/`: synth, floorplan, gplace, place, cts, grt, route, eco and final, each redone only when its inputs' content changes |
-| `signoff run signoff/rxeq.toml` | the whole sign-off run (25 minutes on 8 jobs, signoff-3) |
+| `signoff run signoff/rxeq.toml` | the whole sign-off run (24 minutes on 8 jobs, signoff-6) |
 | `make views` | hand-off views from the final database into `build/rxeq/views/` |
 | `make clock_report gray_report STAGE=final PARASITICS=extracted` | insertion, skew and Gray bus reports at SS and FF; `make test_clock_report test_gray_report STAGE=final` are their failure tests |
 | `make metrics`, `make scan_flush`, `make xreset` | utilisation and SLVT share; scan chain flush; four-state reset run |
@@ -116,13 +121,13 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 ## Hand-off
 
 `make views`, run after `make signoff` on the same build folder, writes the hand-off views of the
-final database into `build/rxeq/views/`: GDS, LEF abstract, Liberty at SS, TT and FF, netlists with
-and without supplies, SPEF for each corner, and the SDC of both modes; they were built for
-final-2. The integration notes (`doc/integration.rst`) give the pins by edge, the clock and reset
-requirements, port budgets, insertion and skew per domain for balancing, the Gray bus table, power
-and IR with the macro powers assumed, and which figures are estimates because the kit's macros
-have only abstracts and a typical Liberty view. Their figures are those of final-2 and
-signoff-3.
+final database into `build/rxeq/views/`: GDS, LEF abstract, Liberty at SS, TT and FF (each corner
+in a session of its own), netlists with and without supplies, SPEF for each corner, and the SDC
+of both modes; they were built for final-4, the release. The integration notes
+(`doc/integration.rst`) give the pins by edge, the clock and reset requirements, port budgets,
+insertion and skew per domain for balancing, the Gray bus table, power and IR with the macro
+powers assumed, and which figures are estimates because the kit's macros have only abstracts and
+a typical Liberty view. Their figures are those of final-4 and signoff-6.
 
 ## Documents
 
