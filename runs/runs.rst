@@ -10,52 +10,52 @@ commits, whose flow the next commit holds. Timing is setup at SS with 5% OCV, th
 uncertainty and ideal clocks, on placement parasitics, from the flow's own reports. Area is the
 design area of cells and macros. The databases are under build/ and are not committed.
 
-=========  =======  =========  =========  ========  ========  =========  ========  ==============  ================
-Run        Commit   Stage      WNS (ps)   TNS (ps)  Hold      Overflow   DRC       Area (um2)      Result
-=========  =======  =========  =========  ========  ========  =========  ========  ==============  ================
-synth-2    2715e1a  synthesis  -          -         -         -          -         13,938          56,341 cells
-place-0    (work)   placement  -          -         -         -          -         -               stopped by the
-                                                                                                   SDC (section 2)
-place-1    (work)   placement  +40.6      0.0       not run   0          not run   15,763          met
-place-2    2715e1a  placement  +40.6      0.0       not run   0          not run   15,763          met
-route-4    f20b8b0  grt        0.0        0.0       -5.2 FF   0          -         -               global route
-                                                                                                   repaired; detailed
-                                                                                                   route stopped
-route-6    3be290e  route      -          -         -         0          72,852    -               routed, not
-                                                                                                   converged
-final-1    3be290e  final      -141.6     -1,876    -17.7 FF  -          39,352    16,854          signoff-2: OPEN
-place-3    8279e94  placement  +40.1      0.0       not run   0 at 0.3   not run   -               met; new deskew
-                                                                                                   select
-cts-3      8279e94  cts        +10.2      0.0       +3.8 FF   -          -         -               stock tree, 6,373
-                                                                                                   hold buffers
-grt-3      8279e94  grt        -1.3       -1.3      +4.6 FF   0 at 0.3   -         -               repaired
-route-7    8279e94  route      -          -         -         0          1         -               converged to 1
-                                                                                                   marker
-r3         415a9e3  route      +0.1 (grt) 0.0       +5.0 FF   0 at 0.3   1         -               rtl-check synthesis
-                                                                                                   fix; converged to 1
-r4-cts     823c7f2  cts        +10.3      0.0       +4.3 FF   -          -         -               scripted trunk,
-                                                                                                   2,416 hold buffers
-h_eco-1    415a9e3  eco        -141.6     -         -117.2 FF -          80,016    -               ECO on route-6:
-                                                                                                   hold worse
-ci-c       3e8efc7  ci         -          -         -         -          -         -               CI PASS, 659 s
-final-2    b380393  final      -15.8      -64.2     -9.2 FF   0 at 0.3   0         11,368          signoff-3: FAIL
-                                                                                                   (stale pending
-                                                                                                   rows), open
-                                                                                                   slack, electrical
-final-3    6a65ff9  final      -3.0       -3.0      -9.4 FF   0 at 0.3   0         -               signoff-4: FAIL
-                                                                                                   slack, electrical
-cts-4A..G  a2477fc  cts        +9.6 (G)   0.0       +3.7 FF   -          -         -               tree stage only;
-                                                                                                   core_clk 385.6 /
-                                                                                                   53.0 ps at SS (G)
-final-4a   2960326  final      +14.2      0.0       +2.9 FF   0 at 0.3   0         11,372          signoff-5: FAIL
-                                                                                                   (stale pending
-                                                                                                   rows), port skew
-final-4    28995b2  final      +14.2      0.0       +2.9 FF   0 at 0.3   0         11,372          signoff-6: PASS;
-                                                                                                   release 1.0
-final-5    17dd400  grt        -23.1      -2,418.6  -3.6 FF   0 at 0.3   -         -               branch cts-4;
-                                                                                                   grt below its
-                                                                                                   floor (3 tries)
-=========  =======  =========  =========  ========  ========  =========  ========  ==============  ================
+=========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
+Run        Commit   Stage      WNS (ps)    TNS (ps)  Hold       Overflow   DRC       Area (um2)      Result
+=========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
+synth-2    2715e1a  synthesis  -           -         -          -          -         13,938          56,341 cells
+place-0    (work)   placement  -           -         -          -          -         -               stopped by the
+                                                                                                     SDC (section 2)
+place-1    (work)   placement  +40.6       0.0       not run    0          not run   15,763          met
+place-2    2715e1a  placement  +40.6       0.0       not run    0          not run   15,763          met
+route-4    f20b8b0  grt        0.0         0.0       -5.2 FF    0          -         -               global route
+                                                                                                     repaired; detailed
+                                                                                                     route stopped
+route-6    3be290e  route      -           -         -          0          72,852    -               routed, not
+                                                                                                     converged
+final-1    3be290e  final      -141.6      -1,876    -17.7 FF   -          39,352    16,854          signoff-2: OPEN
+place-3    8279e94  placement  +40.1       0.0       not run    0 at 0.3   not run   -               met; new deskew
+                                                                                                     select
+cts-3      8279e94  cts        +10.2       0.0       +3.8 FF    -          -         -               stock tree, 6,373
+                                                                                                     hold buffers
+grt-3      8279e94  grt        -1.3        -1.3      +4.6 FF    0 at 0.3   -         -               repaired
+route-7    8279e94  route      -           -         -          0          1         -               converged to 1
+                                                                                                     marker
+r3         415a9e3  route      +0.1 (grt)  0.0       +5.0 FF    0 at 0.3   1         -               rtl-check synthesis
+                                                                                                     fix; converged to 1
+r4-cts     823c7f2  cts        +10.3       0.0       +4.3 FF    -          -         -               scripted trunk,
+                                                                                                     2,416 hold buffers
+h_eco-1    415a9e3  eco        -141.6      -         -117.2 FF  -          80,016    -               ECO on route-6:
+                                                                                                     hold worse
+ci-c       3e8efc7  ci         -           -         -          -          -         -               CI PASS, 659 s
+final-2    b380393  final      -15.8       -64.2     -9.2 FF    0 at 0.3   0         11,368          signoff-3: FAIL
+                                                                                                     (stale pending
+                                                                                                     rows), open
+                                                                                                     slack, electrical
+final-3    6a65ff9  final      -3.0        -3.0      -9.4 FF    0 at 0.3   0         -               signoff-4: FAIL
+                                                                                                     slack, electrical
+cts-4A..G  a2477fc  cts        +9.6 (G)    0.0       +3.7 FF    -          -         -               tree stage only;
+                                                                                                     core_clk 385.6 /
+                                                                                                     53.0 ps at SS (G)
+final-4a   2960326  final      +14.2       0.0       +2.9 FF    0 at 0.3   0         11,372          signoff-5: FAIL
+                                                                                                     (stale pending
+                                                                                                     rows), port skew
+final-4    28995b2  final      +14.2       0.0       +2.9 FF    0 at 0.3   0         11,372          signoff-6: PASS;
+                                                                                                     release 1.0
+final-5    17dd400  grt        -23.1       -2,418.6  -3.6 FF    0 at 0.3   -         -               branch cts-4;
+                                                                                                     grt below its
+                                                                                                     floor (3 tries)
+=========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
 the run's record: route-4 at global route (``runs/route.rst``), final-1 from sign-off
