@@ -143,7 +143,8 @@ run D's tree stopped with GRT-0183 (heap underflow in 3D maze routing on data ne
 =========================================
 
 Run final-5 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of branch cts-4
-(commit a2477fc; its config change reruns every stage). Synthesis to the tree stage ran as in
+(commit a2477fc; its config change reruns every stage), then ``make final`` and the clock report
+after each change to the global route stage. Synthesis to the tree stage ran as in
 final-2 (the tree stage as cts-4G, 745 s under load). The global route stage stopped three times:
 
 - a2477fc (grt reads the SDC after a placement estimate): GRT-0183, heap underflow in 3D maze
@@ -157,5 +158,24 @@ final-2 (the tree stage as cts-4G, 745 s under load). The global route stage sto
   buffers, but setup at SS -23.1 ps after the repair, below the stage's floor of -20 ps, so the
   stage wrote no database, as it should.
 
-The fourth try leaves that one net untouched by the repair (``set_dont_touch``), with the repair
-on global-route parasitics inside the incremental route again.
+The fourth try (39d510c) leaves that one net untouched by the repair (``set_dont_touch``), with
+the repair on global-route parasitics inside the incremental route again. It passed: setup at SS
+0.0 ps and hold at FF +1.7 ps after the repair, 109 hold buffers (``final-5/grt.txt``). The
+detailed router left 0 violations after 1,906 s. The ECO repaired setup at SS from -11.7 ps, hold
+at FF from -5.3 ps and 60 slew pins with 196 changed cells, and the router left 0 violations
+(``final-5/eco.txt``); the final stage reads setup at SS +15.0 ps and hold at FF +5.0 ps.
+
+The clock report on final-5's final database, extracted parasitics (``final-5/clock_report.txt``):
+
+================  ============  ========  ==========  ========
+core_clk           insertion    mean      earliest    skew
+================  ============  ========  ==========  ========
+SS                 361.3 ps     332.6 ps  295.7 ps    65.6 ps
+FF                 229.5 ps     206.1 ps  185.2 ps    44.2 ps
+================  ============  ========  ==========  ========
+
+Skew now meets 80 ps at SS; insertion misses 350 ps by 11.3 ps at SS. Every rx_clk and reg_clk
+passes (rx_clk1 at most: 332.9 ps and 53.6 ps at SS). No sign-off run was made on final-5 in
+this session, so its layout is not signed off, and the branch is not on main; the release stays
+run final-4. What is left on insertion is the deskew pair gates' distance from their flops
+(section 4).

@@ -52,9 +52,10 @@ final-4a   2960326  final      +14.2       0.0       +2.9 FF    0 at 0.3   0    
                                                                                                      rows), port skew
 final-4    28995b2  final      +14.2       0.0       +2.9 FF    0 at 0.3   0         11,372          signoff-6: PASS;
                                                                                                      release 1.0
-final-5    17dd400  grt        -23.1       -2,418.6  -3.6 FF    0 at 0.3   -         -               branch cts-4;
-                                                                                                     grt below its
-                                                                                                     floor (3 tries)
+final-5    39d510c  final      +15.0       0.0       +5.0 FF    0 at 0.3   0         -               branch cts-4;
+                                                                                                     core_clk 361.3 /
+                                                                                                     65.6 ps at SS; not
+                                                                                                     signed off
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in

@@ -31,8 +31,8 @@ unless the row names another run.
 | Router violations, DRC beyond a stock block, LVS | none | 0, 0 (64 of 320 windows), no short or open | met |
 | Clock slew at TT | 60 ps | 52.1 ps | met |
 | Port registers within 5% of the period of the mean clock arrival | 44.4 ps (core_clk) | every domain within; the ECO padded one register (section 3 of the run record) | met |
-| Insertion delay, every domain, SS and FF | 350 ps | core_clk 404.4 ps at SS, 256.7 at FF; rx_clk at most 325.7; reg_clk 168.0 (`runs/final-4/clock_report.txt`) | open: core_clk at SS |
-| Skew, every domain | 80 ps | core_clk 106.7 ps at SS, 67.9 at FF; rx_clk at most 55.3 | open: core_clk at SS |
+| Insertion delay, every domain, SS and FF | 350 ps | core_clk 404.4 ps at SS, 256.7 at FF; rx_clk at most 325.7; reg_clk 168.0 (`runs/final-4/clock_report.txt`); best: 361.3 ps at SS in final-5 (branch cts-4, not signed off) | open: core_clk at SS |
+| Skew, every domain | 80 ps | core_clk 106.7 ps at SS, 67.9 at FF; rx_clk at most 55.3; final-5 (branch cts-4): 65.6 ps at SS | open: core_clk at SS in the release |
 | Gray buses: data path / spread | 700 ps / 150 ps | worst 222.4 ps / 122.7 ps at SS, with the common-path credit (`runs/final-4/gray_report.txt`) | met |
 | Utilisation at the floorplan | 53% | 52.7% in the fixed outline, ABC's buffers out; 58.4% of the core after routing | met |
 | Die area (locked goal) | at most 30,130 um2 | 158.49 x 190.08 um = 30,125.8 um2 | met |
@@ -87,7 +87,11 @@ Open:
   tree (branch cts-4, tree-stage runs cts-4A to G in `runs/cts.rst`, section 4: 385.6 ps and
   53.0 ps at the tree stage, about 376 ps and 66 ps routed by the calibration there). On that tree the global route stage
   stopped in its repair with the router's GRT-0183 twice, and with the repair on the placement
-  estimate it left setup at SS -23.1 ps, below the stage's floor (run final-5, `runs/cts.rst`).
+  estimate it left setup at SS -23.1 ps, below the stage's floor; with the one net left untouched
+  by the repair it routed with 0 violations (run final-5, commit 39d510c on branch cts-4,
+  `runs/cts.rst` section 5): core_clk 361.3 ps insertion and 65.6 ps skew at SS, the best
+  figures, skew met and insertion 11.3 ps over. final-5 has had no sign-off run and is not on
+  main; the release keeps final-4's tree.
   What limits it: every branch is padded up to the slowest one, the small clock gates' branch,
   and the deskew pair gates stand 47 to 74 um from their flops, which placement sets.
 - Two mutants of the full draw and two in control logic survive with their reasons
