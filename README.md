@@ -94,6 +94,10 @@ Open:
   main; the release keeps final-4's tree.
   What limits it: every branch is padded up to the slowest one, the small clock gates' branch,
   and the deskew pair gates stand 47 to 74 um from their flops, which placement sets.
+- Registers on port paths: the plan gave the kit's rule as 30 ps from the mean clock arrival;
+  the sign-off command applies 5% of the period or 30 ps (44.4 ps on core_clk), which final-4
+  meets with 38.5 ps (`u_deskew.os_lane[1]` at SS). The specification, section 11.2, now states
+  the rule as the command applies it and gives the plan's figure beside it.
 - Two mutants of the full draw and two in control logic survive with their reasons
   (`runs/mutants.rst`); mutant 26 is equivalent by an induction outside the repository.
 
