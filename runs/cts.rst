@@ -175,7 +175,7 @@ FF                 229.5 ps     206.1 ps  185.2 ps    44.2 ps
 ================  ============  ========  ==========  ========
 
 Skew now meets 80 ps at SS; insertion misses 350 ps by 11.3 ps at SS. Every rx_clk and reg_clk
-passes (rx_clk1 at most: 332.9 ps and 53.6 ps at SS). No sign-off run was made on final-5 in
+passes (rx_clk1 at most: 332.9 ps and 53.6 ps at SS). ``final-5/layout.png`` is its layout picture (0 router markers). No sign-off run was made on final-5 in
 this session, so its layout is not signed off, and the branch is not on main; the release stays
 run final-4. What is left on insertion is the deskew pair gates' distance from their flops
 (section 4).
