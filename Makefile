@@ -28,7 +28,7 @@ COMMON   := flow/config.tcl flow/common.tcl
 FLOW_SDC := $(SDC) constraints/rxeq_common.sdc
 LIBS     := $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_*_nldm_*.lib*)
 
-.PHONY: synth floorplan gplace place cts grt route eco final clock_report gray_report clean FORCE
+.PHONY: synth floorplan gplace place cts grt route eco eco2 final clock_report gray_report clean FORCE
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/scan.odb
 gplace:    $(BUILD)/gplace.odb
@@ -37,6 +37,7 @@ cts:       $(BUILD)/cts.odb
 grt:       $(BUILD)/grt.odb
 route:     $(BUILD)/route.odb
 eco:       $(BUILD)/eco.odb
+eco2:      $(BUILD)/eco2.odb
 final:     $(BUILD)/final.gds
 
 # Stage input hashes: $(1) stage, $(2) input files, $(3) settings given as text
@@ -64,7 +65,9 @@ $(eval $(call hash_rule,route,$(BUILD)/grt.odb flow/route.tcl flow/fill.tcl flow
   $(FLOW_SDC),$(SDC)))
 $(eval $(call hash_rule,eco,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/fill.tcl flow/corners.tcl \
   $(COMMON) $(FLOW_SDC),$(SDC)))
-$(eval $(call hash_rule,final,$(BUILD)/eco.odb flow/final.tcl flow/gds.py flow/corners.tcl \
+$(eval $(call hash_rule,eco2,$(BUILD)/eco.odb flow/eco.tcl flow/extract.tcl flow/fill.tcl flow/corners.tcl \
+  $(COMMON) $(FLOW_SDC),$(SDC)))
+$(eval $(call hash_rule,final,$(BUILD)/eco2.odb flow/final.tcl flow/gds.py flow/corners.tcl \
   $(COMMON) $(FLOW_SDC),$(SDC)))
 
 # Run-time copies of the kit's Liberty, unzipped
@@ -117,15 +120,21 @@ $(BUILD)/route.odb: $(BUILD)/route.hash $(LIB_DIR)/done
 need_file = @test -s $(1) || { echo "$(1): not written by the stage"; exit 1; }
 need_line = @grep -q '$(2)' $(1) || { echo "$(1): no line '$(2)'"; exit 1; }
 
-# Repair on the routed wires: extraction in a session of its own, then the ECO
-$(BUILD)/eco.odb: $(BUILD)/eco.hash $(LIB_DIR)/done
-	rm -f $(BUILD)/route.spef $@ $(BUILD)/reports/eco.txt
-	DB=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef \
-	  $(call TIME,extract_route) $(OPENROAD) -log $(LOG_DIR)/extract_route.log flow/extract.tcl
-	$(call need_file,$(BUILD)/route.spef)
-	$(call TIME,eco) $(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
-	$(call need_line,$(BUILD)/reports/eco.txt,^changed cells\|^no repair)
-	$(call need_file,$@)
+# Repair on the routed wires: extraction in a session of its own, then the ECO.
+# The ECO runs twice: the second pass repairs what the first pass's reroute took.
+# $(1) stage read, $(2) stage written
+define eco_rule
+$(BUILD)/$(2).odb: $(BUILD)/$(2).hash $(LIB_DIR)/done
+	rm -f $(BUILD)/$(1).spef $$@ $(BUILD)/reports/$(2).txt
+	DB=$(BUILD)/$(1).odb SPEF=$(BUILD)/$(1).spef \
+	  $$(call TIME,extract_$(1)) $(OPENROAD) -log $(LOG_DIR)/extract_$(1).log flow/extract.tcl
+	$$(call need_file,$(BUILD)/$(1).spef)
+	ECO_IN=$(1) ECO_OUT=$(2) $$(call TIME,$(2)) $(OPENROAD) -log $(LOG_DIR)/$(2).log flow/eco.tcl
+	$$(call need_line,$(BUILD)/reports/$(2).txt,^changed cells\|^no repair)
+	$$(call need_file,$$@)
+endef
+$(eval $(call eco_rule,route,eco))
+$(eval $(call eco_rule,eco,eco2))
 
 $(BUILD)/final.gds: $(BUILD)/final.hash $(LIB_DIR)/done
 	rm -f $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef $@ $(BUILD)/reports/final.txt

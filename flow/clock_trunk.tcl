@@ -116,6 +116,26 @@ proc trunk_buffer {name master_name point feed} {
   return $inst
 }
 
+# A clock cell takes another size, and the wires of its nets are estimated
+# again. replace_cell leaves the nets of the cell that it resizes without
+# parasitics, so a size judged after it alone was judged as if those nets
+# had no wire: on run cts-5C's database lane 2's rclk pins read 358.6 ps
+# after replace_cell on their leaf buffer and 380.8 ps with the wires
+# estimated again. Run cts-5G estimated them again for every size tried.
+proc estimate_cell_nets {inst} {
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      est::estimate_parasitic_net $net
+    }
+  }
+}
+
+proc resize_clock_cell {inst master_name} {
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master_name] 0]
+  estimate_cell_nets $inst
+}
+
 proc move_loads {iterms net} {
   foreach iterm $iterms {
     $iterm disconnect
@@ -152,10 +172,15 @@ proc trunk_path {name feed from to} {
 }
 
 # Core trunk
-# The scan clock mux moves beside the north-edge pin and drives two root
-# buffers there, one for the free flops and one for the clock gates. Each
-# root feeds one tap a quadrant over the die on M5 and M6 through
-# repeaters; a centre buffer between cost 48 ps at SS. The tree builder
+# The scan clock mux moves beside the north-edge pin and drives three root
+# buffers there, one for each kind of sink: free flops, small gates and
+# large gates. Each root feeds one tap a quadrant over the die on M5 and M6
+# through repeaters; a centre buffer between cost 48 ps at SS. With one root
+# for both kinds of gate, that root drove five legs and the small-gate legs'
+# first repeater saw 115.8 ps of slew at SS; with three roots 63.0 ps, and
+# insertion fell by 16.5 ps at SS (tree-stage runs cts-5C and cts-5E). Nine
+# roots, one a leg, loaded the mux with 20 fF and cost more at the mux than
+# they gained below it (run cts-5A). The tree builder
 # never balances a gate's clock pin against flops, whose flops come a gate
 # and a leaf buffer later, so gates and flops have taps of their own. Gates
 # with many sinks have a tap of their own a quadrant and a tree below each
@@ -185,7 +210,7 @@ proc build_core_trunk {port} {
   lassign [free_point $pin_x $top] mux_x mux_y
   $mux setLocation $mux_x $mux_y
   set roots {}
-  foreach side {flops gates} offset {-2 2} {
+  foreach side {flops gates large_gates} offset {-4 0 4} {
     set point  [list [expr {$pin_x + $offset * $row}] [expr {$top - 2 * $row}]]
     set buffer [place_buffer core_trunk_root_$side $clock_trunk_buffer $point]
     set net    [clock_net core_trunk_root_${side}_net]
@@ -224,7 +249,7 @@ proc build_core_trunk {port} {
         continue
       }
       set iterms [dict get $members $kind]
-      lassign [dict get $roots [expr {$kind eq "flops" ? "flops" : "gates"}]] root_buffer root_point
+      lassign [dict get $roots $kind] root_buffer root_point
       set name  core_tap_${kind}_q$quadrant
       set point [centroid $iterms]
       set feed  [trunk_path $name [[$root_buffer findITerm Y] getNet] $root_point $point]
@@ -323,10 +348,17 @@ proc cluster_gates {name iterms tap_net} {
 # Small gates
 # A gate with few sinks drives one leaf buffer at their centroid; a gate
 # cell cannot drive a spread group itself within the slew limit (ICGx5 left
-# 115 to 188 ps on 16 deskew flops at SS).
+# 115 to 188 ps on 16 deskew flops at SS). A gate that stands further than
+# clock_gate_far_um from that centroid has its leaf beside it instead, so
+# that the leaf and not the gate drives the long wire; the sizing below
+# moves such a leaf halfway to the centroid, then to it, where the leaf
+# cannot meet the slew limit at its sinks beside the gate (run cts-5C).
+# Returns the leaves and, for each leaf beside its gate, its sinks' centroid.
 proc buffer_small_gates {gates} {
-  global clock_gate_leaf_buffers
+  global clock_gate_leaf_buffers clock_gate_far_um
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
   set leaves {}
+  set far    {}
   foreach inst $gates {
     set sinks [gate_sinks $inst]
     if {[llength $sinks] == 0} {
@@ -334,14 +366,32 @@ proc buffer_small_gates {gates} {
     }
     set gclk [[$inst findITerm GCLK] getNet]
     set name "clkgate_leaf_[$inst getId]"
-    set leaf [place_buffer $name [lindex $clock_gate_leaf_buffers end] [centroid $sinks]]
+    set centre [centroid $sinks]
+    set point  $centre
+    set gate_point [iterm_centre [$inst findITerm GCLK]]
+    set distance [expr {(abs([lindex $gate_point 0] - [lindex $centre 0]) +
+                         abs([lindex $gate_point 1] - [lindex $centre 1])) / double($dbu)}]
+    if {$distance > $clock_gate_far_um} {
+      set point $gate_point
+    }
+    set leaf [place_buffer $name [lindex $clock_gate_leaf_buffers end] $point]
+    if {$distance > $clock_gate_far_um} {
+      dict set far [$leaf getName] [list $gate_point $centre]
+    }
     set net  [clock_net ${name}_net]
     [$leaf findITerm Y] connect $net
     move_loads $sinks $net
     [$leaf findITerm A] connect $gclk
     lappend leaves $leaf
   }
-  return $leaves
+  return [list $leaves $far]
+}
+
+# A far gate's leaf moves to a point, and its nets' wires are estimated again
+proc move_leaf {leaf point} {
+  lassign [free_point {*}$point] x y
+  $leaf setLocation $x $y
+  estimate_cell_nets $leaf
 }
 
 proc worst_slew {pins} {
@@ -352,15 +402,33 @@ proc worst_slew {pins} {
   return $worst
 }
 
-proc size_gate_leaves {leaves sizes gate_sizes slew_max} {
-  # A leaf that the largest size cannot make meet the limit splits its
+proc size_gate_leaves {leaves far sizes gate_sizes slew_max} {
+  # A far gate's leaf that the largest size cannot make meet the limit beside
+  # its gate moves halfway to its sinks' centroid, then to it. A leaf that
+  # the largest size cannot make meet the limit at the centroid splits its
   # sinks in two halves, each with a leaf of its own; all are sized again
-  # once the new wires are estimated
+  # once the new wires are estimated.
   set split 0
+  set moved 0
   foreach leaf $leaves {
     set gate [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
     size_gate $gate [list $leaf] $gate_sizes $slew_max
-    if {![size_leaf $leaf $sizes $slew_max]} {
+    set met [size_leaf $leaf $sizes $slew_max 0]
+    if {!$met && [dict exists $far [$leaf getName]]} {
+      lassign [dict get $far [$leaf getName]] gate_point centre
+      set halfway [list [expr {([lindex $gate_point 0] + [lindex $centre 0]) / 2}] \
+                        [expr {([lindex $gate_point 1] + [lindex $centre 1]) / 2}]]
+      foreach point [list $halfway $centre] {
+        move_leaf $leaf $point
+        size_gate $gate [list $leaf] $gate_sizes $slew_max
+        set met [size_leaf $leaf $sizes $slew_max 0]
+        if {$met} {
+          break
+        }
+      }
+      incr moved
+    }
+    if {!$met} {
       set halves [split_halves [input_loads [[$leaf findITerm Y] getNet]]]
       set name   [$leaf getName]_split
       set other  [place_buffer $name [lindex $sizes end] [centroid [lindex $halves 1]]]
@@ -373,26 +441,39 @@ proc size_gate_leaves {leaves sizes gate_sizes slew_max} {
   }
   estimate_parasitics -placement
 
+  # Each leaf takes the size with the earliest latest arrival at its sinks
+  # among those that meet the limit, not the smallest: the latest leaf of run
+  # cts-5G, a BUFx8, became a BUFx16f and insertion fell by 6.1 ps at SS
+  # (run cts-5J). The gate is sized for its leaves before and again after,
+  # since larger leaves load it more: sized only before, 13 of 296 leaf
+  # inputs of cts-5J exceeded the limit.
   set sized {}
   set unmet {}
   set gates {}
+  set gates_unmet {}
   foreach leaf $leaves {
     set gate_net [[$leaf findITerm A] getNet]
     set gate     [[$gate_net getFirstOutput] getInst]
+    if {[dict exists $gates [$gate getName]]} {
+      continue
+    }
     set group    [lmap iterm [input_loads $gate_net] {$iterm getInst}]
     size_gate $gate $group $gate_sizes $slew_max
-    dict set gates [$gate getName] [[$gate getMaster] getName]
     foreach member $group {
-      if {![size_leaf $member $sizes $slew_max]} {
+      if {![size_leaf $member $sizes $slew_max 1]} {
         lappend unmet [$member getName]
       }
       dict incr sized [[$member getMaster] getName]
     }
+    if {![size_gate $gate $group $gate_sizes $slew_max]} {
+      lappend gates_unmet [$gate getName]
+    }
+    dict set gates [$gate getName] [[$gate getMaster] getName]
   }
   foreach master [dict values $gates] {
     dict incr sized $master
   }
-  return [list $sized $unmet $split]
+  return [list $sized $unmet $split $moved $gates_unmet]
 }
 
 # Halves of a group of pins across the longer side of their box
@@ -410,30 +491,53 @@ proc split_halves {iterms} {
 
 # The gate takes the smallest size that keeps the slew at its leaf buffers'
 # inputs within the limit: the placer leaves gates up to 70 um from their
-# flops, near their enable logic
+# flops, near their enable logic. Returns 0 when even the largest does not.
 proc size_gate {gate leaves gate_sizes slew_max} {
   set inputs [lmap leaf $leaves {get_pins [$leaf getName]/A}]
   foreach size $gate_sizes {
-    replace_cell [get_cells [$gate getName]] [lindex [get_lib_cells */$size] 0]
+    resize_clock_cell $gate $size
     if {[worst_slew $inputs] <= $slew_max} {
-      return
-    }
-  }
-}
-
-# A leaf takes the smallest size that keeps the slew at its sinks within
-# the limit; returns 0 when even the largest does not
-proc size_leaf {leaf sizes slew_max} {
-  set sinks [input_loads [[$leaf findITerm Y] getNet]]
-  set pins  [lmap sink $sinks {get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]}]
-  set cell  [get_cells [$leaf getName]]
-  foreach size $sizes {
-    replace_cell $cell [lindex [get_lib_cells */$size] 0]
-    if {[worst_slew $pins] <= $slew_max} {
       return 1
     }
   }
   return 0
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+# A leaf takes the smallest size that keeps the slew at its sinks within
+# the limit, or with fastest set the one of those whose latest arrival at
+# its sinks is earliest; returns 0, with the largest size, when none does
+proc size_leaf {leaf sizes slew_max fastest} {
+  set sinks [input_loads [[$leaf findITerm Y] getNet]]
+  set pins  [lmap sink $sinks {get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]}]
+  set best  ""
+  set best_arrival 0.0
+  foreach size $sizes {
+    resize_clock_cell $leaf $size
+    if {[worst_slew $pins] > $slew_max} {
+      continue
+    }
+    if {!$fastest} {
+      return 1
+    }
+    set arrival [latest_arrival $pins]
+    if {$best eq "" || $arrival < $best_arrival} {
+      set best $size
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  resize_clock_cell $leaf $best
+  return 1
 }
 
 # A buffer or gate takes the smallest size that keeps the slew at its loads
@@ -441,9 +545,8 @@ proc size_leaf {leaf sizes slew_max} {
 proc size_driver {inst sizes slew_max} {
   set loads [input_loads [[output_iterm $inst] getNet]]
   set pins  [lmap load $loads {get_pins [[$load getInst] getName]/[[$load getMTerm] getName]}]
-  set cell  [get_cells [$inst getName]]
   foreach size $sizes {
-    replace_cell $cell [lindex [get_lib_cells */$size] 0]
+    resize_clock_cell $inst $size
     set slew [worst_slew $pins]
     if {$slew <= $slew_max} {
       break

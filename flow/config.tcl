@@ -103,6 +103,10 @@ set clock_tap_buffer        BUFx16f_ASAP7_75t_L
 set clock_trunk_hop_um      100
 # A clock gate with at most this many flops drives them through one leaf buffer
 set clock_gate_direct_max   24
+# A small gate that stands further than this from its flops' centroid, in um,
+# has its leaf buffer beside it, or halfway, where the slew limit allows:
+# the gate then drives a short net and the leaf the long one (run cts-5C)
+set clock_gate_far_um       30
 # Most small-gate clock pins on one cluster buffer below a gate tap
 set clock_gate_cluster_max  24
 # Sizes tried for gate leaf buffers and for small gates, smallest first

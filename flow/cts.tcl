@@ -71,15 +71,15 @@ $core_mux_output connect $core_root_net
 # which stops its characterisation (CTS-0065), and crashes while placing
 # dummy loads, so the unit is reset and this run places none.
 lassign [build_core_trunk core_clk] core_tree_nets core_taps core_small_gates trunk_report
-set gate_leaves [buffer_small_gates $core_small_gates]
+lassign [buffer_small_gates $core_small_gates] gate_leaves far_leaves
 cts::reset_wire_segment_distance_unit
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
   -clk_nets [join $core_tree_nets " "]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-lassign [size_gate_leaves $gate_leaves $clock_gate_leaf_buffers $clock_gate_sizes $clock_gate_slew_max] \
-  gate_sizes gates_unmet gate_splits
+lassign [size_gate_leaves $gate_leaves $far_leaves $clock_gate_leaf_buffers $clock_gate_sizes \
+  $clock_gate_slew_max] gate_sizes leaves_unmet gate_splits far_moved small_gates_unmet
 
 # Tap and root merge
 # A merged tap or gate takes the smallest size that keeps the slew at its
@@ -106,6 +106,7 @@ foreach line [concat $trunk_report $balance_report] {
   puts $out "trunk $line"
 }
 puts $out "small clock gates and their leaf buffers: $gate_sizes; $gate_splits groups split in two"
+puts $out "gate leaf buffers beside a gate over $clock_gate_far_um um from its flops: [dict size $far_leaves], $far_moved of them moved towards their flops"
 puts $out "taps and gates that took their tree's root buffer: [llength $merged_taps]"
 foreach tap $merged_taps {
   puts $out "  [$tap getName] [[$tap getMaster] getName]"
@@ -113,8 +114,11 @@ foreach tap $merged_taps {
 if {[llength $taps_unmet] > 0} {
   puts $out "taps and gates over $clock_gate_slew_max ps at their loads with the largest size: [join $taps_unmet {, }]"
 }
-if {[llength $gates_unmet] > 0} {
-  puts $out "gate leaf buffers over $clock_gate_slew_max ps at their sinks with the largest size: [llength $gates_unmet], first [lindex $gates_unmet 0]"
+if {[llength $leaves_unmet] > 0} {
+  puts $out "gate leaf buffers over $clock_gate_slew_max ps at their sinks with the largest size: [llength $leaves_unmet], first [lindex $leaves_unmet 0]"
+}
+if {[llength $small_gates_unmet] > 0} {
+  puts $out "small gates over $clock_gate_slew_max ps at their leaf inputs with the largest size: [llength $small_gates_unmet], first [lrange $small_gates_unmet 0 4]"
 }
 close $out
 
@@ -182,7 +186,8 @@ proc sink_pins {net} {
 # are the ones whose late arrival at the macro pins comes nearest the mean
 # late arrival at the flops of that clock, among those that keep the slew at
 # the pins within the limit. All groups change feed together,
-# so that the parasitics are estimated once a feed and not once a group.
+# so that the parasitics are estimated once a feed and not once a group;
+# each size tried has the wires of its leaf's nets estimated again.
 proc max_slew {pins} {
   set worst 0.0
   foreach pin $pins {
@@ -210,9 +215,8 @@ proc try_sizes {groups_name feed_key} {
     if {![dict exists $fields $feed_key]} {
       continue
     }
-    set cell [get_cells [[dict get $fields leaf] getName]]
     foreach name $macro_leaf_buffers {
-      replace_cell $cell [lindex [get_lib_cells */$name] 0]
+      resize_clock_cell [dict get $fields leaf] $name
       set offset [expr {[mean_arrival [dict get $fields sinks]] - [dict get $fields reference]}]
       set slew   [max_slew [dict get $fields sinks]]
       if {$slew > $slew_max} {
@@ -315,8 +319,7 @@ connect_feeds $leaves feed
 set leaf_count [dict size $leaves]
 set out [open $report_file a]
 dict for {group fields} $leaves {
-  set cell [get_cells [[dict get $fields leaf] getName]]
-  replace_cell $cell [lindex [get_lib_cells */[dict get $fields master]] 0]
+  resize_clock_cell [dict get $fields leaf] [dict get $fields master]
   puts $out [format "macro leaf %-18s %-20s fed from %-44s %+6.1f ps from the mean of %s, slew %.1f ps" \
     $group [dict get $fields master] [[dict get $fields feed] getName] [dict get $fields offset] \
     [dict get $fields clock] [dict get $fields slew]]

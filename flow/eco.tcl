@@ -6,7 +6,17 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/fill.tcl
 
-read_stage_corners $build_dir/route.odb $timing_corners
+# The stage runs twice. The first pass (eco) repairs the routed database of
+# the route stage. Its repair times the nets that it changes without wires,
+# and their new routes can take back what it gained: in run final-7a the
+# first pass repaired hold at FF to +5.0 ps, and its rerouted nets left
+# -1.4 ps at a capture macro's data pin. The second pass (eco2) extracts the
+# first pass's layout in a session of its own and repairs what its reroute
+# took, on those few nets; where nothing misses it writes the layout as it
+# stands. ECO_IN names the stage read and ECO_OUT the stage written.
+set eco_in  $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+read_stage_corners $build_dir/$eco_in.odb $timing_corners
 
 # Extracted parasitics, then the constraints
 # Extracted in a session of their own and read here for each corner: a single
@@ -18,7 +28,7 @@ read_stage_corners $build_dir/route.odb $timing_corners
 # by 4.2 ps where sign-off, which reads its parasitics first, found -9.4 ps
 # (run final-3).
 foreach corner $timing_corners {
-  read_spef -corner $corner $build_dir/route.spef
+  read_spef -corner $corner $build_dir/$eco_in.spef
 }
 set ::clock_tree_built 1
 read_constraints
@@ -28,8 +38,8 @@ set block [ord::get_db_block]
 foreach pattern $dont_use {
   set_dont_use [get_lib_cells */$pattern]
 }
-set report_file $report_dir/eco.txt
-set change_file $report_dir/eco_changes.txt
+set report_file $report_dir/$eco_out.txt
+set change_file $report_dir/${eco_out}_changes.txt
 
 # Nets that the global route stage left untouched by its repair
 # The mark works round the router's GRT-0183 stop in that stage's incremental
@@ -43,7 +53,7 @@ foreach net [$block getNets] {
     lappend untouched [$net getName]
   }
 }
-file delete $report_file $change_file $report_dir/eco_drc.rpt
+file delete $report_file $change_file $report_dir/${eco_out}_drc.rpt
 
 # Detailed route attempts; each further one follows a DRT-1231 stop
 set eco_route_attempts 3
@@ -168,13 +178,13 @@ report_corner_slack $report_file "routed"
 # the global route starts only after the repair.
 set slew_violations [sta::max_slew_violation_count]
 report_line "slew           $slew_violations pins over their limit on the routed wires"
-report_line "untouched nets [llength $untouched] marked by the global route stage, repaired here: [join $untouched {, }]"
+report_line "untouched nets [llength $untouched] marked by the global route stage, repaired here, first [join [lrange $untouched 0 4] {, }]"
 set ports_off [port_registers_off]
 report_line "port registers [llength $ports_off] further from their clock's mean than the limit less $eco_port_margin ps"
 if {[worst_slack SS max] >= 0 && [worst_slack FF min] >= 0 && [worst_slack SS min] >= 0
     && $slew_violations == 0 && [llength $ports_off] == 0} {
   report_line "no repair: timing and slew met on the routed wires"
-  write_stage eco
+  write_stage $eco_out
 } else {
   # Cells before the repair
   # Only new and resized cells may move; the rest are locked while the new
@@ -375,7 +385,7 @@ if {[worst_slack SS max] >= 0 && [worst_slack FF min] >= 0 && [worst_slack SS mi
     incr attempt
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
+      detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
     } result]
     set messages [utl::teeStringEnd]
     if {!$failed} {
@@ -462,5 +472,5 @@ if {[worst_slack SS max] >= 0 && [worst_slack FF min] >= 0 && [worst_slack SS mi
   report_line "nets rewired   $touched unchanged nets whose wires the router changed, $touched_clock of them clock nets"
 
   # The final stage extracts and reports the repaired layout
-  write_stage eco
+  write_stage $eco_out
 }

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 
-read_stage_corners $build_dir/eco.odb $timing_corners
+read_stage_corners $build_dir/eco2.odb $timing_corners
 
 set report_file $report_dir/final.txt
 set spef_file   $build_dir/final.spef

@@ -55,10 +55,33 @@ close $out
 set setup_ss [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
 set hold_ff  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
 global_route -start_incremental {*}$route_args
-# On the tree of branch cts-4 the resizer's reroute of data net cap_wdata[94]
-# stopped the router with GRT-0183 (heap underflow in 3D maze routing), in
-# and outside an incremental route; the net is left as routed.
-set_dont_touch [get_nets {cap_wdata[94]}]
+# The resizer's reroute of a net into a capture macro's data pin stopped the
+# router with GRT-0183 (heap underflow in 3D maze routing), in and outside
+# an incremental route: on cap_wdata[94] with the tree of run final-5, on
+# cap_wdata[40] with the three-root tree. Every net into a capture macro's
+# wdata_in pin is left as routed here; the ECO clears the marks and repairs
+# those nets on the routed wires.
+set macro_data_pins 0
+set macro_data_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match wdata_in* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    incr macro_data_pins
+    dict set macro_data_nets [$net getName] $net
+  }
+}
+dict for {name net} $macro_data_nets {
+  $net setDoNotTouch 1
+}
+set out [open $report_file a]
+puts $out "left as routed [dict size $macro_data_nets] nets into $macro_data_pins capture macro data pins"
+close $out
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design
