@@ -63,9 +63,9 @@ $(eval $(call hash_rule,grt,$(BUILD)/cts.odb flow/grt.tcl flow/corners.tcl $(COM
   $(FLOW_SDC),$(SDC)))
 $(eval $(call hash_rule,route,$(BUILD)/grt.odb flow/route.tcl flow/fill.tcl flow/corners.tcl $(COMMON) \
   $(FLOW_SDC),$(SDC)))
-$(eval $(call hash_rule,eco,$(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/fill.tcl flow/corners.tcl \
+$(eval $(call hash_rule,eco,$(BUILD)/route.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fill.tcl flow/corners.tcl \
   $(COMMON) $(FLOW_SDC),$(SDC)))
-$(eval $(call hash_rule,eco2,$(BUILD)/eco.odb flow/eco.tcl flow/extract.tcl flow/fill.tcl flow/corners.tcl \
+$(eval $(call hash_rule,eco2,$(BUILD)/eco.odb flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/fill.tcl flow/corners.tcl \
   $(COMMON) $(FLOW_SDC),$(SDC)))
 $(eval $(call hash_rule,final,$(BUILD)/eco2.odb flow/final.tcl flow/gds.py flow/corners.tcl \
   $(COMMON) $(FLOW_SDC),$(SDC)))
@@ -120,17 +120,37 @@ $(BUILD)/route.odb: $(BUILD)/route.hash $(LIB_DIR)/done
 need_file = @test -s $(1) || { echo "$(1): not written by the stage"; exit 1; }
 need_line = @grep -q '$(2)' $(1) || { echo "$(1): no line '$(2)'"; exit 1; }
 
-# Repair on the routed wires: extraction in a session of its own, then the ECO.
+# Repair on the routed wires: extraction in a session of its own, then the ECO's
+# repair and global route, then its detailed route in sessions of its own. A route
+# session that the router stops with DRT-1231 lists the nets to open and exits
+# with ECO_ROUTE_RESTART in its log; the next session starts again from the
+# repaired database, at most ECO_ROUTE_SESSIONS in all.
 # The ECO runs twice: the second pass repairs what the first pass's reroute took.
 # $(1) stage read, $(2) stage written
+ECO_ROUTE_SESSIONS ?= 5
 define eco_rule
 $(BUILD)/$(2).odb: $(BUILD)/$(2).hash $(LIB_DIR)/done
-	rm -f $(BUILD)/$(1).spef $$@ $(BUILD)/reports/$(2).txt
+	rm -f $(BUILD)/$(1).spef $$@ $(BUILD)/$(2)_pre.odb $(BUILD)/reports/$(2).txt \
+	  $(BUILD)/reports/$(2)_open.txt $(BUILD)/reports/$(2)_attempts.txt
 	DB=$(BUILD)/$(1).odb SPEF=$(BUILD)/$(1).spef \
 	  $$(call TIME,extract_$(1)) $(OPENROAD) -log $(LOG_DIR)/extract_$(1).log flow/extract.tcl
 	$$(call need_file,$(BUILD)/$(1).spef)
 	ECO_IN=$(1) ECO_OUT=$(2) $$(call TIME,$(2)) $(OPENROAD) -log $(LOG_DIR)/$(2).log flow/eco.tcl
 	$$(call need_line,$(BUILD)/reports/$(2).txt,^changed cells\|^no repair)
+	$$(call need_file,$(BUILD)/$(2)_pre.odb)
+	@session=1; \
+	while :; do \
+	  echo "$(2): detailed route session $$$$session"; \
+	  status=0; \
+	  ECO_OUT=$(2) $$(call TIME,$(2)_route_$$$$session) $(OPENROAD) \
+	    -log $(LOG_DIR)/$(2)_route_$$$$session.log flow/eco_route.tcl || status=$$$$?; \
+	  if [ $$$$status -eq 0 ]; then break; fi; \
+	  if ! grep -q '^ECO_ROUTE_RESTART' $(LOG_DIR)/$(2)_route_$$$$session.log || \
+	     [ $$$$session -ge $(ECO_ROUTE_SESSIONS) ]; then \
+	    echo "$(2): detailed route session $$$$session failed with status $$$$status"; exit 1; \
+	  fi; \
+	  session=$$$$((session + 1)); \
+	done
 	$$(call need_file,$$@)
 endef
 $(eval $(call eco_rule,route,eco))

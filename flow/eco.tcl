@@ -55,11 +55,6 @@ foreach net [$block getNets] {
 }
 file delete $report_file $change_file $report_dir/${eco_out}_drc.rpt
 
-# Detailed route attempts; each further one follows a DRT-1231 stop
-set eco_route_attempts 3
-# Last pass of each attempt, as in the route stage; the router stops earlier
-# when no violation is left
-set eco_route_passes   30
 # Setup margin of the repair on extracted wires, in ps. The repair sees its
 # new nets without wires: in run final-3 a path repaired to +5.4 ps at SS
 # ended at -3.0 ps once they were routed.
@@ -151,23 +146,6 @@ proc port_registers_off {} {
   return $off
 }
 
-# Net of an instance pin or a port, as the detailed router names it
-proc pin_net {name} {
-  set block [ord::get_db_block]
-  if {[regexp {^PIN/(.+)$} $name -> port]} {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} {
-      return NULL
-    }
-    return [$bterm getNet]
-  }
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    return NULL
-  }
-  return [$iterm getNet]
-}
-
 report_corner_slack $report_file "routed"
 
 # Electrical, setup and hold repair
@@ -184,7 +162,8 @@ report_line "port registers [llength $ports_off] further from their clock's mean
 if {[worst_slack SS max] >= 0 && [worst_slack FF min] >= 0 && [worst_slack SS min] >= 0
     && $slew_violations == 0 && [llength $ports_off] == 0} {
   report_line "no repair: timing and slew met on the routed wires"
-  write_stage $eco_out
+  close [open $report_dir/${eco_out}_rerouted.txt w]
+  write_stage ${eco_out}_pre
 } else {
   # Cells before the repair
   # Only new and resized cells may move; the rest are locked while the new
@@ -361,116 +340,14 @@ if {[worst_slack SS max] >= 0 && [worst_slack FF min] >= 0 && [worst_slack SS mi
   # net left without wires fails the stage below.
   report_line "guides         $uncovered pins of rerouted nets outside their global route guides"
 
-  # Wires of the nets that stay
-  # The detailed router also rips up and reroutes nets that were not changed,
-  # clock leaves among them, where the routed database holds violations. A
-  # wire's length and number of entries show which nets it changed.
-  set kept {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} {
-      continue
-    }
-    dict set kept [$net getName] [list $net [$wire count] [$wire length]]
-  }
+  report_line "changed cells  [llength $changed]: $added added, $resized resized"
 
-  # Detailed route
-  # As many passes as the route stage allows: the route stage converges on the
-  # new deskew select (runs route-7 and r3), so the router stops as soon as the
-  # new nets are clean. A stop with DRT-1231 (a pin without access point) names a net
-  # that was not changed; its wires are removed too and the router runs again.
-  set_thread_count $route_threads
-  set attempt 0
-  while 1 {
-    incr attempt
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $report_dir/${eco_out}_drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
-    } result]
-    set messages [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$result ne "DRT-1231" || $attempt >= $eco_route_attempts} {
-      error "eco: detailed route attempt $attempt stopped with $result"
-    }
-    set opened 0
-    foreach {match pin} [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $messages] {
-      set net [pin_net $pin]
-      if {$net eq "NULL"} {
-        error "eco: DRT-1231 names $pin, which has no net"
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      dict set rerouted [$net getName] $net
-      incr opened
-      report_line "route attempt $attempt stopped with DRT-1231 at $pin; net [$net getName] opened"
-    }
-    if {$opened == 0} {
-      error "eco: DRT-1231 without a pin name in the router's messages"
-    }
-  }
-  set_thread_count $threads
-  set violations [drt::detailed_route_num_drvs]
-
-  # A net with one terminal left needs no wire; run final-3's first ECO stopped
-  # on 51 nets without wires before this count left them out
-  set unrouted {}
-  set single   0
+  # The detailed route runs in sessions of its own (eco_route.tcl) from the
+  # database written here, so that a router stop can start again from it
+  set out [open $report_dir/${eco_out}_rerouted.txt w]
   dict for {name net} $rerouted {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      incr single
-      continue
-    }
-    if {[$net getWire] eq "NULL"} {
-      lappend unrouted $name
-    }
-  }
-  report_line "single pins    $single rerouted nets with one terminal"
-  if {[llength $unrouted] > 0} {
-    error "eco: [llength $unrouted] of the rerouted nets have no wire after detailed route: [lrange $unrouted 0 4]"
-  }
-
-  set touched       0
-  set touched_clock 0
-  set out [open $change_file a]
-  dict for {name entry} $kept {
-    lassign $entry net count length
-    if {[dict exists $rerouted $name]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$wire count] != $count || [$wire length] != $length} {
-      incr touched
-      if {[$net getSigType] eq "CLOCK"} {
-        incr touched_clock
-        puts $out "rewired  $name clock net"
-      }
-    }
+    puts $out $name
   }
   close $out
-
-  # Filler cells, then the supply pins of new cells and fillers
-  place_fillers
-  add_global_connection -net VDD -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-  global_connect
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-        error "eco: supply pin [$iterm getName] of a changed cell is not connected"
-      }
-    }
-  }
-  check_placement -verbose
-
-  report_line "changed cells  [llength $changed]: $added added, $resized resized"
-  report_line "nets rerouted  [dict size $rerouted]"
-  report_line "detailed route $attempt attempts, $violations violations left by the router"
-  report_line "nets rewired   $touched unchanged nets whose wires the router changed, $touched_clock of them clock nets"
-
-  # The final stage extracts and reports the repaired layout
-  write_stage $eco_out
+  write_stage ${eco_out}_pre
 }

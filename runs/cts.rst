@@ -313,3 +313,42 @@ Open points and weaknesses:
   root buffers; the tree of these runs, with three from E on, is on branch cts-5 only.
 
 Run final-7 (``runs/final-7.rst``) takes cts-5J through the flow on branch cts-5.
+
+8. The fifth tree rebuilt on main
+=================================
+
+Branch cts-5 did not survive the replacement of the machine: its commits (d81911d, f90d159,
+0e6fe25, 21abd76 and those of runs cts-5A to J) were never on main and are not in the
+repository. The commits that these records name on that branch are therefore not available;
+their figures stand as recorded. Commit e909c26 writes the tree of cts-5J again on main from
+the description in section 7, with two differences: the legalisation before the macro leaf fit
+(run cts-5F, no effect) is left out, and each small gate is sized again after its leaf buffers
+take their sizes. The far-gate distance (30 um) is a setting in ``flow/config.tcl``.
+
+Run cts-6 is that commit's tree stage in build/rxeq (``make cts THREADS=4`` on a placement made
+by the same commit from synthesis on, on the new machine), read with ``make clock_report
+STAGE=cts`` (placement estimate), and a probe of the slew at the small-gate leaf inputs and at
+every register clock pin, SS and TT each in a session of its own.
+
+==================  ==============================  ==============================
+Figure              cts-5J (section 7)              cts-6
+==================  ==============================  ==============================
+core_clk SS         362.5 / 339.6 / 306.3 / 56.2    362.7 / 340.0 / 306.5 / 56.2
+(insertion / mean
+/ earliest / skew)
+core_clk FF         236.2 / 213.4 / 193.4 / 42.9    236.4 / 213.6 / 193.6 / 42.9
+setup SS / hold SS  +8.7 / +11.7 / +3.5 ps          +8.9 / +11.8 / +3.5 ps
+/ hold FF
+hold buffers        1,179                           1,177
+leaf inputs over    13 of 296, worst 65.3 ps        13 of 296, worst 65.3 ps
+50 ps at SS
+==================  ==============================  ==============================
+
+Every rx_clk and reg_clk passes at SS and FF in cts-6. The stage reports 10 small gates whose
+leaf inputs stay over 50 ps with ICGx5, the largest size; sizing the gates again after their
+leaves changed no leaf input's figure at the end of the stage, where the probe reads 13 over the
+limit, the same as cts-5J. At TT the same probe reads 3 leaf inputs over 50 ps (worst 53.4 ps, on
+``clkgate_leaf_41053_split``) and no register clock pin over the command's 60 ps (worst 56.7 ps,
+``u_result_ram.u_ram/clk``), so the leaf inputs over 50 ps at SS leave the clock slew limit at
+TT met at this stage. 167 leaf buffers stood beside a gate more than 30 um from its flops, and
+156 of them moved back towards their flops to meet the slew limit, as in run cts-5C.
