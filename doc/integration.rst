@@ -40,7 +40,7 @@ the sum of their 2 um halos. Metal 5 to 7 route over every macro.
 
 Every pin is placed by the floorplan stage at the die edge, on the routing track nearest its
 computed position. The positions below were read from the database of the floorplan stage of
-commit 905918a, whose floorplan script and settings the release run final-6 uses unchanged. Pins on the west and east edges alternate
+commit 905918a, whose floorplan script and settings the release run final-8 uses unchanged. Pins on the west and east edges alternate
 between M4 and M6; pins on the north and south edges are on M5. Every pin is 0.192 um deep. The
 pins of each edge are listed below.
 
@@ -125,26 +125,26 @@ same arrivals. The mean arrival is the mean, over the domain's flop clock pins, 
 the early and late arrival; port budgets count from it (section 4.1).
 
 The figures of the release run are listed below. Insertion, skew and mean arrival come from the
-clock report of run final-6 (``make signoff-clock-report``); the scan_clk mean arrival comes from
-sign-off run signoff-9 (figures clock_arrival_scan_clk_shift), since the clock report covers the
-functional clocks only. The functional mean arrivals of signoff-9 (figures clock_arrival_*) agree
+clock report of run final-8 (``make signoff-clock-report``); the scan_clk mean arrival comes from
+sign-off run signoff-11 (figures clock_arrival_scan_clk_shift), since the clock report covers the
+functional clocks only. The functional mean arrivals of signoff-11 (figures clock_arrival_*) agree
 with the clock report's to 0.1 ps.
 
 =========  =============  =============  =============  =============  =============  =============
 Domain     Insertion SS   Skew SS        Insertion FF   Skew FF        Mean arrival   Mean arrival
                                                                        SS             FF
 =========  =============  =============  =============  =============  =============  =============
-core_clk   361.3 ps       65.6 ps        229.5 ps       44.2 ps        307.0 ps       191.1 ps
-rx_clk0    279.6 ps       49.8 ps        152.4 ps       24.7 ps        225.8 ps       128.4 ps
-rx_clk1    332.9 ps       53.6 ps        177.2 ps       31.0 ps        299.4 ps       160.0 ps
-rx_clk2    235.5 ps       27.8 ps        134.3 ps       18.2 ps        203.7 ps       115.0 ps
-rx_clk3    304.1 ps       43.3 ps        164.8 ps       27.4 ps        266.2 ps       144.8 ps
-rx_clk4    250.7 ps       25.5 ps        140.8 ps       16.6 ps        219.6 ps       122.4 ps
-rx_clk5    280.9 ps       29.0 ps        156.5 ps       19.4 ps        245.6 ps       135.5 ps
-rx_clk6    240.3 ps       22.7 ps        136.0 ps       14.1 ps        210.0 ps       118.1 ps
-rx_clk7    270.5 ps       22.5 ps        151.4 ps       14.8 ps        241.2 ps       133.4 ps
-reg_clk    165.7 ps       10.3 ps        86.8 ps        7.4 ps         146.0 ps       75.0 ps
-scan_clk   -              -              -              -              555.8 ps       319.4 ps
+core_clk   341.9 ps       61.3 ps        215.8 ps       45.3 ps        291.6 ps       180.1 ps
+rx_clk0    279.4 ps       49.0 ps        152.5 ps       24.1 ps        225.9 ps       128.3 ps
+rx_clk1    309.2 ps       52.7 ps        165.9 ps       28.0 ps        272.9 ps       148.7 ps
+rx_clk2    231.1 ps       20.8 ps        129.2 ps       11.8 ps        206.4 ps       116.6 ps
+rx_clk3    317.8 ps       40.2 ps        171.0 ps       25.9 ps        280.4 ps       150.7 ps
+rx_clk4    248.8 ps       21.5 ps        138.0 ps       13.0 ps        223.4 ps       124.5 ps
+rx_clk5    284.1 ps       30.9 ps        157.9 ps       21.7 ps        253.8 ps       139.7 ps
+rx_clk6    237.9 ps       23.3 ps        132.9 ps       14.6 ps        214.5 ps       120.3 ps
+rx_clk7    272.9 ps       22.3 ps        150.6 ps       12.6 ps        243.8 ps       134.7 ps
+reg_clk    166.5 ps       11.8 ps        87.8 ps        8.9 ps         145.3 ps       74.7 ps
+scan_clk   -              -              -              -              532.6 ps       306.0 ps
 =========  =============  =============  =============  =============  =============  =============
 
 3.3 Balancing at the top
@@ -197,11 +197,11 @@ budgets only keep every path constrained.
 Registers on port paths lie within 5% of their clock's period, or 30 ps where that is more, of
 their tree's mean arrival (specification, section 11.2): 44.4 ps on core_clk, 50.0 ps on
 rx_clk<i> and 500 ps on reg_clk and scan_clk. A budget that counts from the mean arrival holds at
-each such register within that distance. In sign-off run signoff-9 the register furthest from its
-clock's mean in functional mode is ``u_cap_rd.g_r1[1].word[15]``, 20.3 ps after core_clk's mean at
-SS (18.0 ps at TT, 16.4 ps at FF); the clocks check passes. The furthest register of any
-rx_clk<i> lies 14.7 ps from its mean (rx_clk3 at SS), and that of reg_clk 8.5 ps. In shift mode
-the furthest register lies 245.5 ps before the mean arrival of ``scan_clk`` at SS. The top that
+each such register within that distance. In sign-off run signoff-11 the register furthest from its
+clock's mean in functional mode is ``u_deskew.slot_data[3020]``, 18.9 ps before core_clk's mean at
+SS (16.8 ps at TT, 14.8 ps at FF); the clocks check passes. The furthest register of any
+rx_clk<i> lies 14.6 ps from its mean (rx_clk3 at SS), and that of reg_clk 9.9 ps. In shift mode
+the furthest register lies 215.4 ps before the mean arrival of ``scan_clk`` at SS. The top that
 counts its budgets from the mean arrival keeps these distances in its margin.
 
 4.2 Shift mode
@@ -232,7 +232,7 @@ one ``BUFx2_ASAP7_75t_L`` beside its pin, and each of the 220 outputs is driven 
 inputs. The eleven clock inputs have no port buffer. Each functional clock drives its own scan
 clock mux directly, and ``scan_clk`` drives the ten muxes through buffers of its own. The block's
 nets are constrained to a maximum transition of 200 ps and a maximum fanout of 32. Whether the
-release meets them is the electrical check of sign-off run signoff-9 (section 9).
+release meets them is the electrical check of sign-off run signoff-11 (section 9).
 
 5. Resets
 =========
@@ -277,28 +277,28 @@ specification, section 9.2, limits each bus to 700 ps of data path and 150 ps of
 arrivals at the first synchroniser stage, at SS and FF; section 11.2 defines the spread over the
 20 ordered bit pairs with the common clock path pessimism of the two launching registers removed.
 
-The figures of the release run are listed below, from the Gray report of run final-6
+The figures of the release run are listed below, from the Gray report of run final-8
 (``make signoff-gray-report``, extracted parasitics). Each cell gives the data path and the spread.
 
 =============================  ===========================  ===========================  =============
 Bus                            SS: data path, spread        FF: data path, spread        Verdict
 =============================  ===========================  ===========================  =============
-``g_lane[0].u_ebuf.wr_gray``   201.0 ps, 98.1 ps            99.7 ps, 47.0 ps             pass
-``g_lane[0].u_ebuf.rd_gray``   212.2 ps, 58.5 ps            104.4 ps, 26.2 ps            pass
-``g_lane[1].u_ebuf.wr_gray``   157.8 ps, 66.2 ps            80.3 ps, 32.9 ps             pass
-``g_lane[1].u_ebuf.rd_gray``   124.6 ps, 40.9 ps            63.2 ps, 20.4 ps             pass
-``g_lane[2].u_ebuf.wr_gray``   217.4 ps, 117.0 ps           111.6 ps, 60.3 ps            pass
-``g_lane[2].u_ebuf.rd_gray``   232.6 ps, 63.8 ps            113.9 ps, 24.2 ps            pass
-``g_lane[3].u_ebuf.wr_gray``   131.6 ps, 51.1 ps            68.1 ps, 26.4 ps             pass
-``g_lane[3].u_ebuf.rd_gray``   140.4 ps, 67.0 ps            70.1 ps, 31.9 ps             pass
-``g_lane[4].u_ebuf.wr_gray``   149.7 ps, 54.4 ps            75.9 ps, 27.6 ps             pass
-``g_lane[4].u_ebuf.rd_gray``   133.9 ps, 42.6 ps            66.9 ps, 21.2 ps             pass
-``g_lane[5].u_ebuf.wr_gray``   144.7 ps, 42.5 ps            73.5 ps, 20.6 ps             pass
-``g_lane[5].u_ebuf.rd_gray``   132.9 ps, 76.8 ps            67.6 ps, 50.4 ps             pass
-``g_lane[6].u_ebuf.wr_gray``   139.5 ps, 52.0 ps            70.8 ps, 26.4 ps             pass
-``g_lane[6].u_ebuf.rd_gray``   132.4 ps, 50.8 ps            67.3 ps, 26.2 ps             pass
-``g_lane[7].u_ebuf.wr_gray``   198.3 ps, 83.9 ps            98.8 ps, 39.9 ps             pass
-``g_lane[7].u_ebuf.rd_gray``   161.6 ps, 61.8 ps            81.8 ps, 29.8 ps             pass
+``g_lane[0].u_ebuf.wr_gray``   195.1 ps, 98.7 ps            97.4 ps, 47.5 ps             pass
+``g_lane[0].u_ebuf.rd_gray``   194.4 ps, 49.8 ps            96.4 ps, 23.5 ps             pass
+``g_lane[1].u_ebuf.wr_gray``   159.7 ps, 71.0 ps            81.2 ps, 35.0 ps             pass
+``g_lane[1].u_ebuf.rd_gray``   124.9 ps, 42.0 ps            63.3 ps, 20.9 ps             pass
+``g_lane[2].u_ebuf.wr_gray``   222.4 ps, 121.7 ps           113.3 ps, 62.2 ps            pass
+``g_lane[2].u_ebuf.rd_gray``   222.6 ps, 60.1 ps            111.7 ps, 27.0 ps            pass
+``g_lane[3].u_ebuf.wr_gray``   130.6 ps, 50.1 ps            67.3 ps, 26.4 ps             pass
+``g_lane[3].u_ebuf.rd_gray``   140.0 ps, 63.4 ps            69.7 ps, 29.9 ps             pass
+``g_lane[4].u_ebuf.wr_gray``   149.5 ps, 55.1 ps            75.5 ps, 27.0 ps             pass
+``g_lane[4].u_ebuf.rd_gray``   131.5 ps, 40.4 ps            65.8 ps, 20.3 ps             pass
+``g_lane[5].u_ebuf.wr_gray``   145.5 ps, 43.0 ps            73.8 ps, 20.7 ps             pass
+``g_lane[5].u_ebuf.rd_gray``   133.5 ps, 72.6 ps            67.7 ps, 46.8 ps             pass
+``g_lane[6].u_ebuf.wr_gray``   141.1 ps, 53.7 ps            71.6 ps, 27.2 ps             pass
+``g_lane[6].u_ebuf.rd_gray``   135.7 ps, 53.7 ps            68.6 ps, 27.3 ps             pass
+``g_lane[7].u_ebuf.wr_gray``   199.1 ps, 91.5 ps            99.3 ps, 44.9 ps             pass
+``g_lane[7].u_ebuf.rd_gray``   164.3 ps, 68.5 ps            80.7 ps, 33.2 ps             pass
 =============================  ===========================  ===========================  =============
 
 Every Gray bus lies inside the block, so the top has no part in these figures. They are given
@@ -324,7 +324,7 @@ Macro                      Count      Assumed,     Assumed,
 total                      18                      20.4 mW
 =========================  =========  ===========  ===========
 
-In sign-off run signoff-9 (run final-6's layout), each capture macro drew 5.85 mW of Liberty power
+In sign-off run signoff-11 (run final-8's layout), each capture macro drew 5.85 mW of Liberty power
 over the workload and was given 7.05 mW in the IR analysis, and each single-port macro 3.16 mW and
 3.76 mW (the power check's per-instance table and the ir check's instance powers). The IR figure
 therefore rests on more macro power than the specification's assumption alone.
@@ -335,18 +335,18 @@ therefore rests on more macro power than the specification's assumption alone.
 Power is taken at TT in functional mode over the bench's sustained workload, whose switching
 activity comes from a simulation without cell delays, so glitch power is left out. Static IR drop
 is taken with the same powers and ideal supplies on the block's M6 supply pins. The figures of the
-release run are listed below, from sign-off run signoff-9 (power and ir checks).
+release run are listed below, from sign-off run signoff-11 (power and ir checks).
 
 ===============================  ==============  ==================================================
 Figure                           Value           Note
 ===============================  ==============  ==================================================
-total power, TT, workload        157.7 mW        over 35,995 ns of workload
+total power, TT, workload        157.3 mW        over 35,995 ns of workload
 macros                           120.3 mW        Liberty power of the 18 macros plus the 20.4 mW
                                                  assumed (section 7.1)
-clock network                    11.3 mW
+clock network                    11.2 mW
 leakage                          2.4 mW
-static IR drop, VDD              1.25%, 8.7 mV   at a core_clk trunk tap, (71.5, 133.7) um
-static IR drop, VSS              1.80%, 12.6 mV  at a core_clk trunk tap, (71.5, 133.4) um
+static IR drop, VDD              1.23%, 8.6 mV   at a core_clk trunk tap, (71.5, 133.7) um
+static IR drop, VSS              1.73%, 12.1 mV  at a core_clk trunk tap, (71.5, 133.4) um
 ===============================  ==============  ==================================================
 
 The limit is 3% per rail (specification, section 11.3). The block's drop counts from its own M6
@@ -399,8 +399,8 @@ The views of the release are listed below with the run that wrote them.
 =====================  ==============================================
 Views                  Run
 =====================  ==============================================
-all of section 8.1     ``make views`` on run final-6's database,
-                       after its sign-off run signoff-9
+all of section 8.1     ``make views`` on run final-8's database,
+                       after its sign-off run signoff-11
 =====================  ==============================================
 
 8.2 Reading the views
@@ -460,41 +460,44 @@ folder.
 9. Sign-off state
 =================
 
-The state of the release is that of sign-off run signoff-9 on run final-6's files, and of the
-project's own reports in ``make signoff`` of run final-6. The release sign-off run signoff-10
+The state of the release is that of sign-off run signoff-11 on run final-8's files, and of the
+project's own reports in ``make signoff`` of run final-8. The release sign-off run signoff-12
 (``signoff run --release``) ran on the same files. The state is listed below.
 
 ===============================  ================  ==================================================
 Figure                           Value             Source
 ===============================  ================  ==================================================
-verdict                          SIGNOFF PASS      signoff-9, last line: 27 checks pass, 7 do not
-                                                   apply (lock, frozen, antenna, rebuilt, levels,
+verdict                          SIGNOFF PASS      signoff-11, last line: 28 checks pass, 6 do not
+                                                   apply (frozen, antenna, rebuilt, levels,
                                                    faults, record)
-release verdict                  SIGNOFF PASS      signoff-10 (``--release``), last line: 29
-                                                   checks pass, lock and record among them
-checks open                      none              signoff-9
-setup slack, func, SS            +15.0 ps          signoff-9, slack check (engine 2,
-                                                   ``dfe`` to ``e3_y``)
-hold slack, func, worst corner   +4.9 ps, FF       signoff-9, slack check (lane 0's elastic
-                                                   buffer, ``storage`` to ``storage``)
-hold slack, shift, worst corner  +4.9 ps, FF       signoff-9, slack check
-router markers                   0                 signoff-9, routing check
-DRC beyond a stock block         0                 signoff-9, drc check (64 of 320 windows)
-LVS                              no short, open    signoff-9, lvs check (metal traced to
+release verdict                  SIGNOFF PASS      signoff-12 (``--release``), last line:
+                                                   29 checks pass, lock and record
+                                                   among them
+checks open                      none              signoff-11
+setup slack, func, SS            +15.2 ps          signoff-11, slack check
+                                                   (``g_lane[2].u_lane_rst_in_core.q`` to the
+                                                   clock gate of deskew lane 5, slot 0, pair 6)
+hold slack, func, worst corner   +5.0 ps, FF       signoff-11, slack check (lane 1's
+                                                   ``cap_wdata`` to its capture macro's
+                                                   ``wdata_in``)
+hold slack, shift, worst corner  +5.0 ps, FF       signoff-11, slack check
+router markers                   0                 signoff-11, routing check
+DRC beyond a stock block         0                 signoff-11, drc check (64 of 320 windows)
+LVS                              no short, open    signoff-11, lvs check (metal traced to
                                                    the cells' pins; no device extraction)
-pins over 200 ps of transition   0                 signoff-9, electrical check (worst 194.8 ps
+pins over 200 ps of transition   0                 signoff-11, electrical check (worst 190.0 ps
                                                    at SS)
-clock report, SS and FF          fail at SS        section 3.2: core_clk 361.3 ps insertion
-                                                   (skew 65.6 ps, within 80 ps)
+clock report, SS and FF          pass              section 3.2: core_clk 341.9 ps insertion at
+                                                   SS, within 350 ps (skew 61.3 ps, within 80 ps)
 Gray report, SS and FF           pass              section 6
-scan flush, 16 chains            pass              ``make scan_flush`` on final-6's database,
+scan flush, 16 chains            pass              ``make scan_flush`` on final-8's database,
                                                    and its failure test
 ===============================  ================  ==================================================
 
 Sign-off's clocks check does not measure insertion delay or skew against the specification's
-limits; the project's clock report does. The block therefore does not meet the specification,
-section 11.2, on core_clk at SS (361.3 ps of insertion against 350 ps; its skew, 65.6 ps, meets
-80 ps), although signoff-9 passes.
+limits; the project's clock report does. By that report the block meets the specification,
+section 11.2, in every domain at SS and FF, core_clk at SS included (341.9 ps of insertion against
+350 ps; its skew, 61.3 ps, meets 80 ps), and signoff-11 passes.
 
 10. Estimates
 =============
@@ -507,8 +510,8 @@ estimate. They are listed below.
 Figure                    What it rests on
 ========================  ======================================================================
 power                     the macros' typical Liberty power tables, plus the assumed powers of
-                          section 7.1; the macros drew 120.3 mW of 157.7 mW in sign-off run
-                          signoff-9 (run final-6's layout)
+                          section 7.1; the macros drew 120.3 mW of 157.3 mW in sign-off run
+                          signoff-11 (run final-8's layout)
 IR drop                   the same macro powers, drawn at the macro instances
 macro path timing         the macros' typical view, which stands for every corner with a 10%
                           derate early and late, on setup and hold at SS and FF of every path to

@@ -73,6 +73,14 @@ final-7    0e6fe25  final      +2.1        0.0       +10.4 FF   0 at 0.3   321  
                                                                                                      hold margin 15 ps,
                                                                                                      2,454 hold buffers;
                                                                                                      stopped
+cts-6      e909c26  cts        +8.9        0.0       +3.5 FF    -          -         -               fifth tree on
+                                                                                                     main; core_clk
+                                                                                                     362.7 / 56.2 ps
+                                                                                                     at SS
+final-8    77ea017  final      +15.2       0.0       +5.0 FF    0 at 0.3   0         11,314          signoff-11: PASS;
+                                                                                                     core_clk 341.9 /
+                                                                                                     61.3 ps at SS;
+                                                                                                     release 1.2
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
@@ -85,7 +93,10 @@ Timing of the cts and grt rows is the stage's own report after repair, at SS for
 final-4a and final-4 are in ``runs/final-4.rst``; cts-4 and final-5 in ``runs/cts.rst``
 (sections 4 and 5); final-6 in ``runs/final-6.rst``, its sign-off runs in ``runs/signoff.rst``
 (sections 9 to 11); cts-5 in ``runs/cts.rst``, section 7; final-7a and final-7 in
-``runs/final-7.rst``. ci-d is ``.ci/run`` with an empty HOME in a fresh clone of commit 8a49a6d
+``runs/final-7.rst``; cts-6 in ``runs/cts.rst``, section 8; final-8 in ``runs/final-8.rst``, its
+sign-off runs in ``runs/signoff.rst`` (sections 13 and 14). The commits named for cts-5A..J,
+final-7a and final-7 were on branch cts-5, which was lost with the earlier machine and is not in
+the repository. ci-d is ``.ci/run`` with an empty HOME in a fresh clone of commit 8a49a6d
 outside the main checkout, on the machine that replaced the earlier one; there the lock check
 found no locked limits to compare and was not applicable, and every other part passed.
 

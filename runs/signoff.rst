@@ -216,3 +216,29 @@ command. signoff-10b is signoff-10 again with that row, from the main checkout o
 folder (``final-6/release_checks_10b.txt``). Its last line::
 
     SIGNOFF PASS rxeq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+13. signoff-11 on final-8
+=========================
+
+Sign-off run signoff-11 is the ``signoff run --record`` part of ``make signoff`` in run final-8
+(``runs/final-8.rst``), 1,397 s on 8 jobs, in the main checkout at commit 77ea017, so the lock
+check ran and passed. Its last line::
+
+    SIGNOFF PASS rxeq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The electrical check passes in every mode and corner: worst transition 190.0 ps at SS
+(``max_slew.rpt``), no pin over. ``runs/signoff.csv`` holds signoff-11's figures as the command
+recorded them.
+
+14. signoff-12: the release run of final-8
+==========================================
+
+``signoff run signoff/rxeq.toml -j 8 -D build=build/rxeq --release`` from the main checkout at
+commit 77ea017, with final-8's records not yet committed, ``runs/signoff.csv`` holding signoff-11's
+figures and ``signoff/pending`` empty: the project's row for the core_clk insertion miss is
+removed, since final-8's clock report passes every domain. Its last line::
+
+    SIGNOFF PASS rxeq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared 16 figures with ``runs/signoff.csv`` and passed. Release 1.2 is
+final-8 (``final-8/release_checks.txt``).
