@@ -81,6 +81,8 @@ final-8    77ea017  final      +15.2       0.0       +5.0 FF    0 at 0.3   0    
                                                                                                      core_clk 341.9 /
                                                                                                      61.3 ps at SS;
                                                                                                      release 1.2
+ci-e       b272885  ci         -           -         -          -          -         -               CI PASS, 532 s,
+                                                                                                     beside a flow run
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
@@ -96,7 +98,8 @@ final-4a and final-4 are in ``runs/final-4.rst``; cts-4 and final-5 in ``runs/ct
 ``runs/final-7.rst``; cts-6 in ``runs/cts.rst``, section 8; final-8 in ``runs/final-8.rst``, its
 sign-off runs in ``runs/signoff.rst`` (sections 13 and 14). The commits named for cts-5A..J,
 final-7a and final-7 were on branch cts-5, which was lost with the earlier machine and is not in
-the repository. ci-d is ``.ci/run`` with an empty HOME in a fresh clone of commit 8a49a6d
+the repository. ci-e is ``.ci/run`` with an empty HOME in a fresh clone of commit b272885 outside
+the main checkout, while a flow run used 4 to 8 of the 15 cores beside it. ci-d is ``.ci/run`` with an empty HOME in a fresh clone of commit 8a49a6d
 outside the main checkout, on the machine that replaced the earlier one; there the lock check
 found no locked limits to compare and was not applicable, and every other part passed.
 

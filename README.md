@@ -49,7 +49,7 @@ was run final-4 (`runs/final-4.rst`, 404.4 ps and 106.7 ps).
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors in `runs/mutants.rst`) | met |
 | Scan flush, 16 chains | every chain | pass, and its failure test | met |
 | Four-state reset run | no unknown control output | pass | met |
-| CI time | about 20 minutes | 477 s (run ci-d, commit 8a49a6d, a fresh clone with an empty HOME) | met |
+| CI time | about 20 minutes | 532 s (run ci-e, commit b272885, a fresh clone with an empty HOME, a flow run beside it); 477 s alone (ci-d) | met |
 | Flow to GDS | one command | 6,717 s stage by stage in an empty build folder (final-8); 5,261 s from a clean checkout in one command (final-6) | met |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12); `signoff/pending` is empty | met |
 
