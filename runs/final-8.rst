@@ -154,3 +154,24 @@ and hold path of least slack of the func mode at SS and FF from signoff-11's own
 ``final-8/stages.txt`` (the stages' reports: tree, global route, detailed route, both ECO
 passes and their route sessions, final), ``final-8/make_signoff.txt`` (the parts table of
 ``make signoff``) and ``final-8/release_checks.txt`` (signoff-12's check lines).
+
+7. final-9: the same commit from a clean checkout
+=================================================
+
+final-9 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 77ea017 outside
+the main checkout, with no build folder, every stage from synthesis on. Its flow part took
+7,672 s (slower than final-8's stages, since the release run signoff-12, ``make views`` and CI
+run ci-e shared the machine during its first 40 minutes). Every stage report from the tree stage to the final stage equals final-8's line for
+line (tree, global route, both ECO passes with the same three DRT-1231 route sessions, final
+slack), and the final DEF and the final SPEF, its date line aside, are identical to final-8's
+files. Sign-off run signoff-13 is its ``signoff run``, 1,926 s on 8 jobs; outside the main
+checkout the lock check finds no locked limits and is not applicable. Its last line::
+
+    SIGNOFF PASS rxeq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The parts of its ``make signoff`` as they stood when this record was written: four-state reset
+run, final, signoff-run, clock report, Gray report, both report tests and metrics passed; the
+clock and Gray reports give the same figures as final-8's, line for line. The scan flush passed
+(427 s). Its failure test (``test_scan_flush``) was still running when this record was written,
+so final-9's ``make signoff`` has no summary line here; the same test passed in final-8 on the
+same layout.

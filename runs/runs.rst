@@ -83,6 +83,10 @@ final-8    77ea017  final      +15.2       0.0       +5.0 FF    0 at 0.3   0    
                                                                                                      release 1.2
 ci-e       b272885  ci         -           -         -          -          -         -               CI PASS, 532 s,
                                                                                                      beside a flow run
+final-9    77ea017  final      +15.2       0.0       +5.0 FF    0 at 0.3   0         11,314          clean checkout;
+                                                                                                     signoff-13: PASS;
+                                                                                                     same layout as
+                                                                                                     final-8
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
@@ -96,7 +100,8 @@ final-4a and final-4 are in ``runs/final-4.rst``; cts-4 and final-5 in ``runs/ct
 (sections 4 and 5); final-6 in ``runs/final-6.rst``, its sign-off runs in ``runs/signoff.rst``
 (sections 9 to 11); cts-5 in ``runs/cts.rst``, section 7; final-7a and final-7 in
 ``runs/final-7.rst``; cts-6 in ``runs/cts.rst``, section 8; final-8 in ``runs/final-8.rst``, its
-sign-off runs in ``runs/signoff.rst`` (sections 13 and 14). The commits named for cts-5A..J,
+sign-off runs in ``runs/signoff.rst`` (sections 13 and 14); final-9 in ``runs/final-8.rst``,
+section 7, its sign-off run in ``runs/signoff.rst``, section 15. The commits named for cts-5A..J,
 final-7a and final-7 were on branch cts-5, which was lost with the earlier machine and is not in
 the repository. ci-e is ``.ci/run`` with an empty HOME in a fresh clone of commit b272885 outside
 the main checkout, while a flow run used 4 to 8 of the 15 cores beside it. ci-d is ``.ci/run`` with an empty HOME in a fresh clone of commit 8a49a6d

@@ -242,3 +242,15 @@ removed, since final-8's clock report passes every domain. Its last line::
 
 The record check compared 16 figures with ``runs/signoff.csv`` and passed. Release 1.2 is
 final-8 (``final-8/release_checks.txt``).
+
+15. signoff-13 on final-9
+=========================
+
+Sign-off run signoff-13 is the ``signoff run --record`` part of ``make signoff`` run final-9, in a
+fresh clone of commit 77ea017 outside the main checkout, 1,926 s on 8 jobs. Its last line::
+
+    SIGNOFF PASS rxeq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Outside the main checkout the lock check has no locked limits to compare. Its figures were
+recorded into that clone's ``runs/signoff.csv``, and that file is identical to the one committed
+in the main checkout, which signoff-11 recorded.

@@ -19,7 +19,13 @@ on the same database from the main checkout) gives SIGNOFF PASS as well, 29 chec
 passes, the project's clock report among them: core_clk reads 341.9 ps of insertion and 61.3 ps
 of skew at SS (limits 350 ps and 80 ps), with the fifth core_clk tree (specification, section
 11.2). `signoff/pending` is empty. Every figure below comes from final-8 and signoff-11 unless
-the row names another run; the flow that made them is that of commit 77ea017. Release 1.1 was run
+the row names another run; the flow that made them is that of commit 77ea017. Run final-9,
+`make signoff SIGNOFF_FLAGS=--record` of the same commit in a fresh clone with no build folder,
+rebuilt the same layout (identical final DEF, every stage report equal) and its sign-off run
+signoff-13 gives SIGNOFF PASS (27 checks; the lock check does not apply outside the main
+checkout), and its clock and Gray reports equal final-8's (`runs/final-8.rst`, section 7).Its scan flush passed too; the last part, the scan flush's failure test, was still running when
+these records were written, so final-9's `make signoff` has no summary line here (the same test
+passed in final-8 on the same layout). Release 1.1 was run
 final-6 (`runs/final-6.rst`), whose core_clk tree missed insertion at SS (361.3 ps); release 1.0
 was run final-4 (`runs/final-4.rst`, 404.4 ps and 106.7 ps).
 
@@ -50,7 +56,7 @@ was run final-4 (`runs/final-4.rst`, 404.4 ps and 106.7 ps).
 | Scan flush, 16 chains | every chain | pass, and its failure test | met |
 | Four-state reset run | no unknown control output | pass | met |
 | CI time | about 20 minutes | 532 s (run ci-e, commit b272885, a fresh clone with an empty HOME, a flow run beside it); 477 s alone (ci-d) | met |
-| Flow to GDS | one command | 6,717 s stage by stage in an empty build folder (final-8); 5,261 s from a clean checkout in one command (final-6) | met |
+| Flow to GDS | one command | 7,672 s from a clean checkout in one command (final-9, commit 77ea017) | met |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12); `signoff/pending` is empty | met |
 
 ## Closed and open
@@ -110,10 +116,10 @@ Closed in the closure pass (`runs/runs.rst` lists the runs):
 
 Open:
 
-- `make signoff` of commit 77ea017 remade no stage: the stages of final-8 ran one by one in the
-  same build folder from files of that content, and the flow's first ECO attempt ran with an
-  earlier ECO script (section 1 of `runs/final-8.rst`). One `make signoff` from a clean checkout
-  was last run for release 1.1 (final-6, 8,122 s); for this commit it was not run.
+- final-9's `make signoff` (commit 77ea017, clean checkout) had every part but the last passed
+  when these records were written; its last part, the scan flush's failure test, was still
+  running, so its summary line is not recorded. final-8's `make signoff` passed every part on the
+  same layout.
 - The ECO's repair times its changed nets without wires, and its reroute takes hold slack back
   (9.4 ps at FF in final-8's first pass). The second pass catches that on the few paths involved;
   a loss in the second pass's own reroute would be caught only by the final stage and sign-off.
