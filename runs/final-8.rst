@@ -172,6 +172,6 @@ checkout the lock check finds no locked limits and is not applicable. Its last l
 The parts of its ``make signoff`` as they stood when this record was written: four-state reset
 run, final, signoff-run, clock report, Gray report, both report tests and metrics passed; the
 clock and Gray reports give the same figures as final-8's, line for line. The scan flush passed
-(427 s). Its failure test (``test_scan_flush``) was still running when this record was written,
-so final-9's ``make signoff`` has no summary line here; the same test passed in final-8 on the
+(427 s). Its failure test (``test_scan_flush``) was ended, unfinished, at the session's landing
+time, so final-9's ``make signoff`` has no summary line; the same test passed in final-8 on the
 same layout.

@@ -23,15 +23,15 @@ the row names another run; the flow that made them is that of commit 77ea017. Ru
 `make signoff SIGNOFF_FLAGS=--record` of the same commit in a fresh clone with no build folder,
 rebuilt the same layout (identical final DEF, every stage report equal) and its sign-off run
 signoff-13 gives SIGNOFF PASS (27 checks; the lock check does not apply outside the main
-checkout), and its clock and Gray reports equal final-8's (`runs/final-8.rst`, section 7).Its scan flush passed too; the last part, the scan flush's failure test, was still running when
-these records were written, so final-9's `make signoff` has no summary line here (the same test
+checkout), and its clock and Gray reports equal final-8's (`runs/final-8.rst`, section 7).Its scan flush passed too; the last part, the scan flush's failure test, was ended unfinished at
+the session's landing time, so final-9's `make signoff` has no summary line (the same test
 passed in final-8 on the same layout). Release 1.1 was run
 final-6 (`runs/final-6.rst`), whose core_clk tree missed insertion at SS (361.3 ps); release 1.0
 was run final-4 (`runs/final-4.rst`, 404.4 ps and 106.7 ps).
 
 ## Targets
 
-| Target | Limit | Measured (final-8, signoff-11 unless named) | State |
+| Target | Limit | Measured (run final-8, commit 77ea017, and its sign-off run signoff-11, unless named) | State |
 |---|---|---|---|
 | Setup, func, SS / TT / FF | slack >= 0 | +15.2 / +204.3 / +263.2 ps | met |
 | Hold, func, SS / TT / FF | slack >= 0 | +9.3 / +8.3 / +5.0 ps | met |
@@ -116,9 +116,9 @@ Closed in the closure pass (`runs/runs.rst` lists the runs):
 
 Open:
 
-- final-9's `make signoff` (commit 77ea017, clean checkout) had every part but the last passed
-  when these records were written; its last part, the scan flush's failure test, was still
-  running, so its summary line is not recorded. final-8's `make signoff` passed every part on the
+- final-9's `make signoff` (commit 77ea017, clean checkout) had every part but the last passed;
+  its last part, the scan flush's failure test, was ended unfinished at the session's landing
+  time, so it has no summary line. final-8's `make signoff` passed every part on the
   same layout.
 - The ECO's repair times its changed nets without wires, and its reroute takes hold slack back
   (9.4 ps at FF in final-8's first pass). The second pass catches that on the few paths involved;
