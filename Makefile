@@ -385,3 +385,9 @@ engines:
 # Bench stimulus and expected results from the reference model
 model:
 	python3 model/gen_cases.py
+
+# ECO 1: turnaround register, on release 1.2
+include eco/turnaround/turn.mk
+
+# Proofs the bench cannot give
+include tests/proofs.mk

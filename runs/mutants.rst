@@ -67,8 +67,21 @@ The reasons below come from reading the RTL; no proof was run, except where a pr
 
 - Mutant 26 of the draw of commit 8279e94 (``~discard[lane]`` stuck at 1 in the deskew's
   ``abandon``) is equivalent: ``abandon`` is used only under ``partial``, and ``discard`` and
-  ``partial`` are never 1 together. A 1-step induction of ``!(discard && partial)`` for every lane
-  (``yosys sat -tempinduct`` on a copy of the unit with its clock gates modelled as enable flops,
-  outside the repository) proved it; the same proof fails on a copy without the rollback in the
-  ``partial`` update. The sign-off command's own proof stayed undecided, so it counts the mutant
-  as a survivor. The deskew run's damaged-SKP cases (design review, R3-1) exercise the logic.
+  ``partial`` are never 1 together. ``make prove-deskew`` proves the second part with
+  ``yosys sat -tempinduct``: for every lane, ``!(discard[lane] && partial[lane])`` holds one cycle
+  after a reset from any state (base case), and with ``rst`` free it holds at the next cycle
+  whenever it holds at one (1-step induction). The proof works on run-time copies of the deskew,
+  its select, the package and the clock gate wrapper; each clock gate becomes the enable of the
+  flops that it clocks (an edge passes when ``en`` or ``scan_en`` is high), and ``scan_en`` is
+  left free. ``make test-prove-deskew`` applies a deliberate test bug, the ``partial`` update
+  without its rollback, to a second copy and passes only when the same proof fails there with a
+  counterexample; its induction step fails. On the RTL of commit 009f44d, in two runs of each,
+  ``make prove-deskew`` passed in 4.8 s and 5.5 s and ``make test-prove-deskew`` passed, the
+  proof failing, in 5.2 s and 4.3 s (365 MB peak in all four). Two probes were run once, outside the targets: on the copy without the
+  rollback, a search from reset of up to 30 cycles found lane 5 with both flags set 15 cycles
+  after the reset (145 s); on the released RTL, the proof also passes with every gate's enable
+  tied high, so the model's enables are not what makes it pass. The sign-off command's own
+  proof of the mutant was undecided, as recorded before these targets existed, and the targets
+  change none of the command's inputs, so the command still counts the mutant as a survivor;
+  the command was not run for this change. The deskew run's damaged-SKP cases (design review,
+  R3-1) exercise the logic.
