@@ -1,0 +1,141 @@
+# ============================================================================
+# turn.mk : ECO 1, turnaround register, on release 1.2
+# ============================================================================
+
+# The ECO builds in a folder of its own from release 1.2's final database.
+# Its sources are a copy of rtl/, tb/, model/ and tests/cases/ with the
+# patches of eco/turnaround applied; the released files stay as they are.
+TURN         ?= build/turn
+TURN_SRC     := $(TURN)/src
+TURN_PATCHES := $(sort $(wildcard eco/turnaround/*.patch))
+TURN_TREES   := rtl tb model tests/cases
+TURN_FILES    = $(shell jq -r '.files[]' eco/turnaround/design.json)
+
+.PHONY: turn-src turn-synth turn-patch turn-eco turn-eco2 turn-final
+
+turn-src:   $(TURN_SRC)/done
+turn-synth: $(TURN)/synth.v
+turn-patch: $(TURN)/patch.odb
+turn-eco:   $(TURN)/eco.odb
+turn-eco2:  $(TURN)/eco2.odb
+turn-final: $(TURN)/final.gds
+
+# Stage input hashes in the ECO's folder, as the release's hash_rule writes them
+define turn_hash_rule
+$(TURN)/$(1).hash: $(2) FORCE
+	@mkdir -p $(TURN)/logs
+	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "turn $(1): inputs changed"; fi
+endef
+TURN_TIME = /usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -a -o $(TURN)/logs/times.txt
+TURN_RUN  = BUILD_DIR=$(TURN) RELEASE_DIR=$(BUILD)
+
+# Patched copy
+# A patch must apply exactly: no fuzz, no offset and no rejected hunk, so that
+# the copy is the reviewed change and nothing else.
+$(TURN)/src.hash: $(TURN_PATCHES) $(shell find $(TURN_TREES) -type f 2>/dev/null) FORCE
+	@mkdir -p $(TURN)
+	@{ sha256sum $(TURN_PATCHES); find $(TURN_TREES) -type f | sort | xargs sha256sum; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "turn-src: inputs changed"; fi
+
+$(TURN_SRC)/done: $(TURN)/src.hash
+	rm -rf $(TURN_SRC)
+	mkdir -p $(TURN_SRC)/tests
+	cp -r rtl tb model $(TURN_SRC)/
+	cp -r tests/cases $(TURN_SRC)/tests/
+	@for patch in $(TURN_PATCHES); do \
+	  echo "turn-src: applying $$patch"; \
+	  out=$$(patch -p1 -F0 -N --no-backup-if-mismatch -r - -d $(TURN_SRC) < $$patch 2>&1); \
+	  status=$$?; echo "$$out"; \
+	  if [ $$status -ne 0 ] || echo "$$out" | grep -q -E 'offset|fuzz|FAILED|ignored|Reversed'; then \
+	    echo "turn-src: $$patch does not apply cleanly"; exit 1; \
+	  fi; \
+	done
+	touch $@
+
+# Synthesis of the patched RTL with the release's script and settings: the
+# reference of the equivalence check and the source of the netlist patch
+$(eval $(call turn_hash_rule,synth,$(TURN_SRC)/done flow/synth.tcl flow/config.tcl eco/turnaround/design.json,))
+
+$(TURN)/synth.v: $(TURN)/synth.hash $(LIB_DIR)/done
+	BUILD_DIR=$(TURN) RTL_FILES="$(TURN_FILES)" \
+	  $(call TURN_TIME,synth) yosys -q -l $(TURN)/logs/synth.log -c flow/synth.tcl
+	mv $(TURN)/synth.v.tmp $@
+
+# Netlist patch: the new registers' cones and the read term, from the
+# resynthesised netlist, as calls for patch.tcl
+TURN_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib)) \
+               $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM)/lib/NLDM/fakeram7_256x32.lib
+$(eval $(call turn_hash_rule,patch_cells,$(TURN)/synth.v $(BUILD)/synth.v eco/turnaround/patch.py,))
+
+$(TURN)/patch_cells.tcl: $(TURN)/patch_cells.hash $(LIB_DIR)/done
+	rm -f $@ $(TURN)/new.json
+	yosys -q -l $(TURN)/logs/new_json.log \
+	  -p "$(foreach lib,$(TURN_LIBERTY),read_liberty -lib $(lib);) read_verilog $(TURN)/synth.v; write_json $(TURN)/new.json"
+	python3 eco/turnaround/patch.py $(TURN)/new.json $(BUILD)/synth.v $@.tmp
+	mv $@.tmp $@
+
+# The release's final stage writes its database and parasitics with its GDS
+$(BUILD)/final.odb $(BUILD)/final.spef: $(BUILD)/final.gds ;
+
+# The patch on the release's final database: cells, clock leaves, scan order,
+# placement of the new cells with every released cell locked
+$(eval $(call turn_hash_rule,patch,$(BUILD)/final.odb $(BUILD)/final.spef $(TURN)/patch_cells.tcl \
+  eco/turnaround/patch.tcl flow/corners.tcl $(COMMON) $(FLOW_SDC),$(SDC)))
+
+$(TURN)/patch.odb: $(TURN)/patch.hash $(LIB_DIR)/done
+	rm -f $@ $(TURN)/reports/patch.txt
+	$(TURN_RUN) $(call TURN_TIME,patch) $(OPENROAD) -log $(TURN)/logs/patch.log eco/turnaround/patch.tcl
+	$(call need_line,$(TURN)/reports/patch.txt,^clock leaves)
+	$(call need_line,$(TURN)/reports/patch.txt,^touched nets)
+	$(call need_file,$@)
+
+# Repair of the touched nets in two passes, each with the release's ECO route
+# sessions: patch -> eco -> eco2. $(1) stage read, $(2) stage written
+define turn_eco_rule
+$(eval $(call turn_hash_rule,$(2),$(TURN)/$(1).odb eco/turnaround/repair.tcl flow/eco_route.tcl flow/extract.tcl \
+  flow/fill.tcl flow/corners.tcl $(COMMON) $(FLOW_SDC),$(SDC)))
+$(TURN)/$(2).odb: $(TURN)/$(2).hash $(LIB_DIR)/done
+	rm -f $(TURN)/$(1).spef $$@ $(TURN)/$(2)_pre.odb $(TURN)/reports/$(2).txt \
+	  $(TURN)/reports/$(2)_open.txt $(TURN)/reports/$(2)_attempts.txt
+	DB=$(TURN)/$(1).odb SPEF=$(TURN)/$(1).spef BUILD_DIR=$(TURN) \
+	  $$(call TURN_TIME,extract_$(1)) $(OPENROAD) -log $(TURN)/logs/extract_$(1).log flow/extract.tcl
+	$$(call need_file,$(TURN)/$(1).spef)
+	ECO_IN=$(1) ECO_OUT=$(2) $(TURN_RUN) $$(call TURN_TIME,$(2)) $(OPENROAD) \
+	  -log $(TURN)/logs/$(2).log eco/turnaround/repair.tcl
+	$$(call need_line,$(TURN)/reports/$(2).txt,^changed cells)
+	$$(call need_file,$(TURN)/$(2)_pre.odb)
+	@session=1; \
+	while :; do \
+	  echo "turn $(2): detailed route session $$$$session"; \
+	  status=0; \
+	  ECO_OUT=$(2) BUILD_DIR=$(TURN) $$(call TURN_TIME,$(2)_route_$$$$session) $(OPENROAD) \
+	    -log $(TURN)/logs/$(2)_route_$$$$session.log flow/eco_route.tcl || status=$$$$?; \
+	  if [ $$$$status -eq 0 ]; then break; fi; \
+	  if ! grep -q '^ECO_ROUTE_RESTART' $(TURN)/logs/$(2)_route_$$$$session.log || \
+	     [ $$$$session -ge $(ECO_ROUTE_SESSIONS) ]; then \
+	    echo "turn $(2): detailed route session $$$$session failed with status $$$$status"; exit 1; \
+	  fi; \
+	  session=$$$$((session + 1)); \
+	done
+	$$(call need_line,$(TURN)/reports/$(2).txt,^detailed route)
+	$$(call need_file,$$@)
+endef
+$(eval $(call turn_eco_rule,patch,eco))
+$(eval $(call turn_eco_rule,eco,eco2))
+
+# Final database, extraction and GDS with the release's final stage
+$(eval $(call turn_hash_rule,final,$(TURN)/eco2.odb flow/final.tcl flow/gds.py flow/corners.tcl \
+  $(COMMON) $(FLOW_SDC),$(SDC)))
+
+$(TURN)/final.gds: $(TURN)/final.hash $(LIB_DIR)/done
+	rm -f $(TURN)/final.odb $(TURN)/final.def $(TURN)/final.spef $@ $(TURN)/reports/final.txt
+	BUILD_DIR=$(TURN) $(call TURN_TIME,final) $(OPENROAD) -log $(TURN)/logs/final.log flow/final.tcl
+	$(call need_file,$(TURN)/final.odb)
+	$(call need_file,$(TURN)/final.def)
+	$(call need_file,$(TURN)/final.spef)
+	$(call need_line,$(TURN)/reports/final.txt,^extracted  *SS  *setup WNS)
+	$(call need_line,$(TURN)/reports/final.txt,^extracted  *FF  *setup WNS)
+	$(call TURN_TIME,gds) $(PYTHON_EXE) flow/gds.py $(TURN)/final.def $@
+	$(call need_file,$@)
