@@ -4,7 +4,9 @@
 
 # A stage runs again when the content of its inputs changes, not their dates:
 # each stage's .hash file holds the sha256 of its inputs and is rewritten only
-# when that sum changes, so make sees a new date only then.
+# when that sum changes, so make sees a new date only then. The sum goes first
+# to a file named by the shell's process id, so that two makes in one folder
+# do not race on it.
 
 BUILD    ?= build/rxeq
 FILES    ?= $(shell jq -r '.files[]' design.json)
@@ -44,8 +46,8 @@ final:     $(BUILD)/final.gds
 define hash_rule
 $(BUILD)/$(1).hash: $(2) FORCE
 	@mkdir -p $(LOG_DIR)
-	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo "$(3)"; } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 $(eval $(call hash_rule,lib,$(LIBS),))
@@ -306,11 +308,16 @@ SIGNOFF_AFTER  ?= part-final
 
 $(addprefix part-,$(SIGNOFF_CHECKS)): $(SIGNOFF_AFTER)
 
+# Release 1.2 and ECO 1 side by side: once the release's final database stands, the
+# ECO's stages run beside the release's sign-off run, and each database's checks
+# follow in a slot of their own. The ECO's parts are listed in its makefile.
 signoff:
 	@scripts/parts.sh start $(SIGNOFF_DIR)
-	-@$(MAKE) --no-print-directory -k -j 1 PART_DIR=$(SIGNOFF_DIR) \
-	  part-four-state-reset part-final $(addprefix part-,$(SIGNOFF_CHECKS))
-	@scripts/parts.sh summary $(SIGNOFF_DIR) "make signoff" four-state-reset final $(SIGNOFF_CHECKS)
+	-@$(MAKE) --no-print-directory -k -j 2 PART_DIR=$(SIGNOFF_DIR) \
+	  part-four-state-reset part-turn-four-state-reset part-final part-turn-final \
+	  $(addprefix part-,$(SIGNOFF_CHECKS) $(filter-out turn-final,$(TURN_CHECKS)))
+	@scripts/parts.sh summary $(SIGNOFF_DIR) "make signoff" four-state-reset turn-four-state-reset final \
+	  $(SIGNOFF_CHECKS) $(TURN_CHECKS)
 
 signoff-checks:
 	@scripts/parts.sh start $(SIGNOFF_DIR)

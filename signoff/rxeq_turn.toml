@@ -117,3 +117,42 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n", "rx_rst_n*"]
 modes = ["shift"]
 reason = "in shift mode the reset inputs still reach only their synchronisers, all on scan_clk"
+
+# The ECO starts from release 1.2's final database. Exceptions:
+# - FILLER* and DECAP* cells: the ECO removes the release's filler and decap
+#   cells to make room for its new cells, and fills the rows again
+# - the new flops of TURN, its counter, its wait flag and the decode flop of
+#   0016h: they join existing core_clk leaves, so the clock tree gains sinks
+[frozen]
+start = "$release/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER*", "DECAP*", "u_train_ctl.turn*", "u_regs.u_core.hit_turn*"]
+reason = "fill is removed and placed again around the new cells; the new flops of TURN are added sinks of existing core_clk leaves"
+
+# Goals from the patch's own count, set before the first ECO run.
+# The patch adds 199 cells: 36 scan flops, 126 cells of their cones and 37 of
+# the read term. The repair may add up to 51 buffers: hold on the 36 new scan
+# steps and the new register inputs, and slew on the read select's 17 loads.
+[[goal]]
+figure = "cells_added"
+max = 250
+
+# No released cell is removed, resized or moved
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# 199 new nets and 80 released nets with new pins, two nets for each repair
+# buffer (102), and up to 39 neighbours that the router rewires (the release's
+# first ECO pass rewired 28)
+[[goal]]
+figure = "nets_rerouted"
+max = 420

@@ -190,11 +190,19 @@ proc free_leaf {net} {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     return 0
   }
+  # The clock mux at the root of each tree has no pin A; the walk ends there.
+  # A leaf of another clock fails the core_clk latency lookup below.
   set seen 0
   while {$seen < 32} {
     incr seen
     set input [[$driver getInst] findITerm A]
-    set up    [$input getNet]
+    if {$input eq "NULL"} {
+      return 1
+    }
+    set up [$input getNet]
+    if {$up eq "NULL"} {
+      return 0
+    }
     if {[llength [$up getBTerms]] > 0} {
       return 1
     }
@@ -202,57 +210,60 @@ proc free_leaf {net} {
     if {$driver eq "NULL"} {
       return 0
     }
-    set master [[$driver getInst] getMaster]
-    if {[string match ICG* [$master getName]]} {
+    if {[string match ICG* [[[$driver getInst] getMaster] getName]]} {
       return 0
     }
   }
   return 0
 }
 
-# Latency of every core_clk register clock pin at SS, in ps
+# Latency of every core_clk register at SS, in ps, by the database's name
 lassign [::clock_arrival::measure core_clk] clock_name clock_pins clock_means
 set latency {}
 set latest  0.0
 dict for {pin corners} $clock_pins {
   set ps [sta::time_sta_ui [dict get $corners SS]]
-  dict set latency [get_full_name $pin] $ps
+  dict set latency [[sta::sta_to_db_inst [$pin instance]] getName] $ps
   set latest [expr {max($latest, $ps)}]
 }
 report_line [format "core_clk       latest register arrival at SS %.1f ps" $latest]
 
-# Chain of each flop from the scan stitch: walk every core chain from its port
+# Next flop on a scan chain: the SI pin reached from a net through buffers,
+# which hold repair put on the scan paths
+proc next_scan_flop {net} {
+  set pending [list $net]
+  set visited 0
+  while {[llength $pending] > 0 && $visited < 64} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    incr visited
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+# Chain and position of each flop: every core chain walked from its port
 proc chain_of_flops {} {
   global block core_chains
   set chain_of {}
   foreach chain $core_chains {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flop  [next_scan_flop [[$block findBTerm "scan_in\[$chain\]"] getNet]]
     set order 0
-    while {1} {
-      set next NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          set inst [$iterm getInst]
-          if {[[$iterm getMTerm] getName] eq "SI"} {
-            set next $inst
-            break
-          }
-          if {[string match BUF* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 2} {
-            set next $inst
-            break
-          }
-        }
-      }
-      if {$next eq "NULL"} {
-        break
-      }
-      if {[string match SDF* [[$next getMaster] getName]]} {
-        dict set chain_of [$next getName] [list $chain $order]
-        incr order
-        set net [[$next findITerm QN] getNet]
-      } else {
-        set net [[$next findITerm Y] getNet]
-      }
+    while {$flop ne "NULL" && ![dict exists $chain_of [$flop getName]]} {
+      dict set chain_of [$flop getName] [list $chain $order]
+      incr order
+      set flop [next_scan_flop [[$flop findITerm QN] getNet]]
     }
   }
   return $chain_of
@@ -263,20 +274,32 @@ report_line "core chains    [dict size $chain_of] flops traced on chains $core_c
 # Worst slack of the paths through a flop: setup of those it launches, hold of
 # those it captures, with scan_en free so that scan paths count too
 unset_case_analysis [get_ports scan_en]
+set sta_registers {}
+foreach cell [all_registers -cells] {
+  dict set sta_registers [[sta::sta_to_db_inst $cell] getName] $cell
+}
 proc flop_slack {inst} {
-  set name [$inst getName]
-  set setup [get_property [get_pins $name/QN] slack_max]
+  global sta_registers
+  set setup 1e9
   set hold  1e9
-  foreach pin {D SI} {
-    set value [get_property [get_pins $name/$pin] slack_min]
-    if {$value ne "" && $value ne "INF"} {
-      set hold [expr {min($hold, $value)}]
+  foreach pin [get_pins -of_objects [dict get $sta_registers [$inst getName]]] {
+    switch [get_property $pin lib_pin_name] {
+      QN {
+        set setup [get_property $pin slack_max]
+      }
+      D - SI {
+        set value [get_property $pin slack_min]
+        if {$value ne "" && $value ne "INF"} {
+          set hold [expr {min($hold, $value)}]
+        }
+      }
     }
   }
   if {$setup eq "" || $setup eq "INF"} {
     set setup 1e9
   }
-  return [list [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  # get_property gives slack in the session's unit, ps
+  return [list $setup $hold]
 }
 
 # Candidate leaves: every free core_clk leaf, with its latest arrival, its
@@ -308,12 +331,11 @@ foreach net [$block getNets] {
   set x 0
   set y 0
   foreach flop $flops {
-    set pin [$flop getName]/CLK
-    if {![dict exists $latency $pin]} {
+    if {![dict exists $latency [$flop getName]]} {
       set ok 0
       break
     }
-    set arrival [expr {max($arrival, [dict get $latency $pin])}]
+    set arrival [expr {max($arrival, [dict get $latency [$flop getName]])}]
     lassign [flop_slack $flop] flop_setup flop_hold
     set setup [expr {min($setup, $flop_setup)}]
     set hold  [expr {min($hold, $flop_hold)}]
@@ -485,9 +507,14 @@ dict for {name flops} $assignment {
   }
   $scan_input disconnect
   $scan_input connect $previous
-  puts $out [format "%-40s arrival %6.1f ps  setup %7.1f ps  hold %7.1f ps  flops %3d  new %d  between %s and %s" \
+  set far 0.0
+  foreach flop $flops {
+    lassign [dict get $target [$flop getName]] px py
+    set far [expr {max($far, (abs([dict get $leaf x] - $px) + abs([dict get $leaf y] - $py)) / double($dbu))}]
+  }
+  puts $out [format "%-40s arrival %6.1f ps  setup %7.1f ps  hold %7.1f ps  flops %3d  new %d  %5.1f um away  between %s and %s" \
     $name [dict get $leaf arrival] [dict get $leaf setup] [dict get $leaf hold] [dict get $leaf flops] \
-    [llength $flops] [$first getName] [$second getName]]
+    [llength $flops] $far [$first getName] [$second getName]]
 }
 close $out
 report_line "clock leaves   [dict size $assignment] leaves take [llength $new_flops] flops"

@@ -24,8 +24,8 @@ turn-final: $(TURN)/final.gds
 define turn_hash_rule
 $(TURN)/$(1).hash: $(2) FORCE
 	@mkdir -p $(TURN)/logs
-	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "turn $(1): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo "$(3)"; } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "turn $(1): inputs changed"; fi
 endef
 TURN_TIME = /usr/bin/time -f "$(1): %e s elapsed, %M kB peak" -a -o $(TURN)/logs/times.txt
 TURN_RUN  = BUILD_DIR=$(TURN) RELEASE_DIR=$(BUILD)
@@ -139,3 +139,68 @@ $(TURN)/final.gds: $(TURN)/final.hash $(LIB_DIR)/done
 	$(call need_line,$(TURN)/reports/final.txt,^extracted  *FF  *setup WNS)
 	$(call TURN_TIME,gds) $(PYTHON_EXE) flow/gds.py $(TURN)/final.def $@
 	$(call need_file,$@)
+
+# Continuous integration: the ECO configuration's lock, design and bench
+# checks on the patched copy, beside the release's parts
+TURN_CI_JOBS ?= 2
+CI_PARTS += ci-turn
+.PHONY: ci-turn
+ci-turn: $(TURN_SRC)/done
+	signoff run signoff/rxeq_turn.toml -j $(TURN_CI_JOBS) --only lock,design,bench \
+	  --out $(SIGNOFF_OUT)/ci-turn
+
+# ----------------------------------------------------------------------------
+# Checks of the ECO's database, beside the release's
+# ----------------------------------------------------------------------------
+# The project's scripts run on the ECO's folder as on the release's: BUILD
+# names the folder, and the Liberty copies are made there.
+TURN_MAKE   = $(MAKE) --no-print-directory BUILD=$(TURN)
+TURN_CHECKS = turn-final turn-signoff-run turn-clock-report turn-clock-report-test turn-clock-compare \
+              turn-gray-report turn-gray-report-test turn-metrics turn-scan-flush turn-test-scan-flush
+TURN_SIGNOFF_RUN := $(SIGNOFF_OUT)/rxeq_turn
+.PHONY: $(TURN_CHECKS) turn-four-state-reset
+
+# The ECO's checks follow its database, which follows the release's
+$(addprefix part-,$(filter-out turn-final,$(TURN_CHECKS))): part-turn-final
+part-turn-final: $(SIGNOFF_AFTER)
+part-turn-clock-report-test part-turn-clock-compare: part-turn-clock-report part-signoff-clock-report
+part-turn-gray-report-test: part-turn-gray-report
+
+turn-signoff-run:
+	signoff run signoff/rxeq_turn.toml -j $(SIGNOFF_JOBS) -D build=$(TURN) -D release=$(BUILD) \
+	  --out $(TURN_SIGNOFF_RUN) $(SIGNOFF_FLAGS)
+	@verdict=$$(jq -r .verdict $(TURN_SIGNOFF_RUN)/report.json); \
+	  if [ "$$verdict" != PASS ]; then \
+	    echo "turn-signoff-run: the verdict is SIGNOFF $$verdict, not SIGNOFF PASS"; exit 1; \
+	  fi
+
+turn-clock-report:
+	$(TURN_MAKE) clock_report STAGE=final PARASITICS=extracted
+
+turn-clock-report-test:
+	$(TURN_MAKE) test_clock_report STAGE=final
+
+turn-gray-report:
+	$(TURN_MAKE) gray_report STAGE=final PARASITICS=extracted
+
+turn-gray-report-test:
+	$(TURN_MAKE) test_gray_report STAGE=final
+
+turn-metrics:
+	$(TURN_MAKE) metrics
+
+turn-scan-flush:
+	$(TURN_MAKE) scan_flush
+
+turn-test-scan-flush:
+	$(TURN_MAKE) test_scan_flush
+
+# Clock report of both databases, domain by domain, from the two reports' logs
+turn-clock-compare:
+	python3 eco/turnaround/clock_compare.py $(LOG_DIR) $(TURN)/logs
+
+# Four-state reset run on the ECO's RTL, with the release's bench and models
+TURN_XRESET_YOSYS = $(addprefix $(TURN_SRC)/,$(XRESET_YOSYS))
+turn-four-state-reset: $(TURN_SRC)/done
+	$(MAKE) --no-print-directory xreset FILES="$(TURN_FILES)" XRESET_YOSYS="$(TURN_XRESET_YOSYS)" \
+	  XRESET_OUT=$(TURN)/xreset
