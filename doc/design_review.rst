@@ -137,3 +137,56 @@ R3-10  Full buffers in the worst case of section 5.2,        none      None need
 R3-11  The OR of eight lane beats is correct only if at      none      None needed: the bits come from one lane      bench run deskew (every beat against the
        most one select bit is set.                                     number gated by its valid.                    model)
 =====  ====================================================  ========  ============================================  ==========================================
+
+4. ECO 1: turnaround register
+=============================
+
+ECO 1 adds the read-only core register TURN at 0016h to release 1.2 (specification, sections 7.4,
+8 and 15). Each finding below names its failing case. The fixes are in the ECO's RTL, bench, flow
+and documents. The ECO's flow run is turn-1 and its sign-off run signoff-turn-1; bench runs are
+named by their ``+test`` argument. The last column names the run or check that covers each
+finding, not a result: none of these runs had been made for ECO 1 when this table was written.
+
+The following table lists each finding, its fix and what will cover it.
+
+=====  ====================================================  ========  ============================================  ==========================================
+ID     Failing case                                          Severity  Fix                                           Covered by
+=====  ====================================================  ========  ============================================  ==========================================
+ECO-1  Bench run regs_sweep of the release reads 0016h       serious   The probe moves to another unmapped address.  bench run regs_sweep on the ECO's RTL
+       among its unmapped addresses and expects 0. After               The specification's change list (section 15)  (sign-off check bench) and netlists (check
+       ECO 1 it would read about 3840h, TURN after an                  names it as the one released check that ECO   gatesim), run signoff-turn-1
+       evaluation of about 14,400 cycles, and fail.                    1 changes.
+ECO-2  One repair pass does not keep hold at FF. In the      serious   Two passes as in the release's ECO stage:     sign-off check slack of run
+       release's first ECO pass (run final-8) the reroute              repair, route, extract in a session of its    signoff-turn-1: hold at FF against the
+       took hold at FF from +5.0 ps to -4.4 ps and rewired             own, repair again, route again. Rewired nets  release's +5.0 ps
+       28 unchanged nets, two of them clock nets; run                  count as touched; untouched paths are judged
+       final-7a ended at -1.4 ps the same way.                         on the final extraction.
+ECO-3  Taking the changed read cones whole adds about 550    serious   Smallest patch: the TURN term joins the       sign-off checks frozen, goals and equiv of
+       cells and removes about 400 (the cones of                       released cones at the register inputs,        run signoff-turn-1
+       ``ack_rdata[15:0]`` hold 472 cells), against goals              proved exact by equivalence. The goals are
+       set from 150 to 250 cells. The new address also                 set from the patch's own count before the
+       needs its own decode flop (about 35 flops with the              run.
+       wait flag).
+ECO-4  TURN counts every cycle in which a request waits for  serious   TURN bit 16 marks an evaluation in which any  bench runs workload (bit 16 at 0, figure
+       ``creq_ready``, so an evaluation that keeps the                 request waited. The interface document,       below 16,000) and requests (bit 16 at 1)
+       promise can read over 16,000: bench run requests,               section 4.3, relates the figure to the        on the ECO's RTL
+       with ``creq_ready`` held low for 8,000 cycles, would            promise only with bit 16 at 0 and states
+       read about 16,700.                                              what lies outside the count.
+ECO-5  Neither a read in TURN's load cycle nor TURN's exact  serious   The read in the load cycle returns the old    the ECO's bench: a TURN read near the last
+       value can be observed at the ports: the core access             or the new value, never a mix; the order is   request of an evaluation, and every TURN
+       cycle follows the request toggle's synchroniser, and            free (interface document, section 4.3). The   figure within the tolerance
+       the wait's end follows the done toggle's.                       bench checks TURN from port events within
+                                                                       the tolerance that the specification derives
+                                                                       (section 7.4).
+ECO-6  STATUS bit 17 and ABAND change one cycle after the    minor     The start is the ST_WAIT cycle in which the   the specification, section 7.4; the TURN
+       wait ends, and in the first evaluation after a reset            exit condition holds (specification, section  figures of the ECO's bench runs
+       without an abandoned lane neither changes.                      7.4).
+ECO-7  Training control sees only ``eval_done``, two cycles  minor     The counter runs between the control's own    the TURN figures of the ECO's bench runs
+       after the last handshake.                                       events, where its figure equals the           and a STATUS read
+                                                                       definition; TURN changes as busy falls
+                                                                       (specification, section 7.4).
+ECO-8  New flops on a clock leaf clock its other flops       minor     Leaves are chosen with slack above the        sign-off checks slack and clocks of run
+       later and move hold and setup of untouched paths:               release's worst by more than the added        signoff-turn-1; the project's clock report
+       the ``trn_*`` input registers, at 0 ps of minimum               delay; paths through a loaded leaf count as   of runs final-8 and turn-1
+       input delay, stand beside the new cells.                        touched.
+=====  ====================================================  ========  ============================================  ==========================================

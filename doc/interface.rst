@@ -174,6 +174,36 @@ core address after a reg reset alone           about five reg_clk cycles later t
 
 The register map is that of the specification, section 8.
 
+4.3 Turnaround register
+-----------------------
+
+TURN at 0016h is a read-only core register that ECO 1 adds (specification, sections 7.4 and 15).
+Bits [15:0] count the core_clk cycles of the last completed evaluation, from the cycle in which its
+capture wait ends to the cycle in which its last request is taken (``creq_valid`` and
+``creq_ready`` both 1), both counted, and saturate at FFFFh. The wait ends in the cycle in which
+the controller's exit condition holds, one cycle before STATUS bit 17 and ABAND take the values
+of the new capture. Bit 16 is 1 when any request of the evaluation waited for ``creq_ready``. Bits
+[31:17] read 0.
+
+TURN holds the previous figure while an evaluation runs and changes as STATUS busy falls. It reads
+0 after a core reset until the first evaluation ends. An evaluation cut short by a core reset
+leaves no figure, and a reg reset alone does not change TURN. An evaluation whose lanes were all
+abandoned gives a figure, counted to its last request of kind 3.
+
+Only with bit 16 at 0 can the figure be compared with the promise of section 3, which holds with
+``creq_ready`` high. With bit 16 at 0 each request was taken in the first cycle of its
+``creq_valid``, so the count ends where the promise ends. With bit 16 at 1 the figure includes
+every cycle in which a request waited, and it can exceed 16,000 in an evaluation that meets the
+promise. The promise counts from a window's last capture write, and TURN from the end of the
+capture wait, which comes later. Two parts of the promised interval lie outside the count: the
+crossing of the window's done toggle into the core, and, when a lane is abandoned at the window
+timeout, the wait from the done windows to the timeout. With bit 16 at 0, TURN is therefore shorter
+than the interval that the promise bounds for each window evaluated in its evaluation.
+
+A read of TURN whose core access falls in the cycle in which TURN loads returns the old or the new
+value, never a mix of the two; the order is free, as for the other collisions of section 5. The
+core access follows the request toggle's synchroniser, so its cycle is not fixed at the ports.
+
 5. Shared resources and collisions
 ==================================
 
@@ -196,6 +226,8 @@ register access to a macro while the sweep uses it         takes the first core 
                                                            does not use the macro; the sweep never uses a
                                                            macro in two consecutive cycles
 register read of the capture slot being written            returns old or new data; the order is free
+register read of TURN in the cycle in which TURN loads     returns the old or the new value, never a mix;
+                                                           the order is free (section 4.3)
 ``creq_ready`` held low                                    requests wait in lane order; passes continue
 core address accessed while the core is down               answered at once, ``rp_rdata`` 0, write dropped,
                                                            REG_ST bit 1 set

@@ -195,9 +195,11 @@ turn-scan-flush:
 turn-test-scan-flush:
 	$(TURN_MAKE) test_scan_flush
 
-# Clock report of both databases, domain by domain, from the two reports' logs
+# Clock report of both databases, domain by domain, from the two reports' logs,
+# and the comparison's failure tests on damaged copies
 turn-clock-compare:
 	python3 eco/turnaround/clock_compare.py $(LOG_DIR) $(TURN)/logs
+	eco/turnaround/test_clock_compare.sh $(LOG_DIR) $(TURN)/logs
 
 # Four-state reset run on the ECO's RTL, with the release's bench and models
 TURN_XRESET_YOSYS = $(addprefix $(TURN_SRC)/,$(XRESET_YOSYS))
