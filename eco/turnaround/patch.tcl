@@ -368,45 +368,53 @@ foreach net [$block getNets] {
 }
 set_case_analysis 0 [get_ports scan_en]
 
-# Placement target of every new cell: the mean of its placed neighbours'
-# pins, repeated so that cells among new cells follow their neighbours
+# Placement target of every new cell
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set target {}
-foreach pass {1 2 3 4 5 6} {
-  foreach inst $new_insts {
-    set sx 0
-    set sy 0
-    set n  0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+# Each new cell not in fixed moves to the mean of its placed neighbours' pins,
+# six times over, so that cells among new cells follow their neighbours
+proc follow_neighbours {fixed} {
+  global new_insts target released
+  foreach pass {1 2 3 4 5 6} {
+    foreach inst $new_insts {
+      if {[dict exists $fixed [$inst getName]]} {
         continue
       }
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} {
+      set sx 0
+      set sy 0
+      set n  0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
           continue
         }
-        if {[dict exists $target [$neighbour getName]]} {
-          lassign [dict get $target [$neighbour getName]] px py
-        } elseif {[$neighbour isPlaced] && [dict exists $released [$neighbour getName]]} {
-          lassign [inst_center $neighbour] px py
-        } else {
-          continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[dict exists $target [$neighbour getName]]} {
+            lassign [dict get $target [$neighbour getName]] px py
+          } elseif {[$neighbour isPlaced] && [dict exists $released [$neighbour getName]]} {
+            lassign [inst_center $neighbour] px py
+          } else {
+            continue
+          }
+          incr sx $px
+          incr sy $py
+          incr n
         }
-        incr sx $px
-        incr sy $py
-        incr n
       }
-    }
-    if {$n > 0} {
-      dict set target [$inst getName] [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      if {$n > 0} {
+        dict set target [$inst getName] [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      }
     }
   }
 }
+set target {}
+follow_neighbours {}
 
 # The chain: the core chain with the most usable pairs near the new flops
 set fx 0
@@ -522,6 +530,20 @@ report_line "clock leaves   [dict size $assignment] leaves take [llength $new_fl
 # --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
+# A new flop stands among the flops of its leaf, so that the leaf's wire
+# grows little and its other flops keep their arrival; the data wires to the
+# flop are repaired for timing. The other new cells then follow their
+# neighbours again, with the flops fixed.
+set flop_names {}
+dict for {name flops} $assignment {
+  set leaf [dict get $leaf_of $name]
+  foreach flop $flops {
+    dict set target [$flop getName] [list [dict get $leaf x] [dict get $leaf y]]
+    dict set flop_names [$flop getName] 1
+  }
+}
+follow_neighbours $flop_names
+
 foreach inst $new_insts {
   lassign [dict get $target [$inst getName]] px py
   $inst setLocation $px $py

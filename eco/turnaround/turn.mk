@@ -155,8 +155,9 @@ ci-turn: $(TURN_SRC)/done
 # The project's scripts run on the ECO's folder as on the release's: BUILD
 # names the folder, and the Liberty copies are made there.
 TURN_MAKE   = $(MAKE) --no-print-directory BUILD=$(TURN)
-TURN_CHECKS = turn-final turn-signoff-run turn-clock-report turn-clock-report-test turn-clock-compare \
-              turn-gray-report turn-gray-report-test turn-metrics turn-scan-flush turn-test-scan-flush
+TURN_CHECKS = turn-final turn-signoff-run turn-untouched turn-clock-report turn-clock-report-test \
+              turn-clock-compare turn-gray-report turn-gray-report-test turn-metrics turn-scan-flush \
+              turn-test-scan-flush
 TURN_SIGNOFF_RUN := $(SIGNOFF_OUT)/rxeq_turn
 .PHONY: $(TURN_CHECKS) turn-four-state-reset
 
@@ -176,6 +177,17 @@ turn-signoff-run:
 
 turn-clock-report:
 	$(TURN_MAKE) clock_report STAGE=final PARASITICS=extracted
+
+# Untouched paths keep the release's slack: the worst untouched setup path at
+# SS and hold path at FF of the ECO's final extraction, each at least the
+# release's worst, compared to 0.1 ps; then the comparison's failure test
+turn-untouched:
+	DB=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef BUILD_DIR=$(TURN)/untouched_release \
+	  $(OPENROAD) -log $(TURN)/logs/untouched_release.log eco/turnaround/untouched.tcl
+	DB=$(TURN)/final.odb SPEF=$(TURN)/final.spef BUILD_DIR=$(TURN)/untouched_eco \
+	  TOUCHED_DIR=$(TURN)/reports $(OPENROAD) -log $(TURN)/logs/untouched_eco.log eco/turnaround/untouched.tcl
+	python3 eco/turnaround/untouched_compare.py $(TURN)/logs/untouched_release.log $(TURN)/logs/untouched_eco.log
+	python3 eco/turnaround/untouched_compare.py --test $(TURN)/logs/untouched_release.log $(TURN)/logs/untouched_eco.log
 
 turn-clock-report-test:
 	$(TURN_MAKE) test_clock_report STAGE=final
@@ -200,6 +212,11 @@ turn-test-scan-flush:
 turn-clock-compare:
 	python3 eco/turnaround/clock_compare.py $(LOG_DIR) $(TURN)/logs
 	eco/turnaround/test_clock_compare.sh $(LOG_DIR) $(TURN)/logs
+
+# Hand-off views of the ECO's database, as the release's
+.PHONY: turn-views
+turn-views: $(TURN)/final.gds
+	$(TURN_MAKE) views
 
 # Four-state reset run on the ECO's RTL, with the release's bench and models
 TURN_XRESET_YOSYS = $(addprefix $(TURN_SRC)/,$(XRESET_YOSYS))
