@@ -1,7 +1,7 @@
 diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
 --- a/tb/rxeq_bench.svh
 +++ b/tb/rxeq_bench.svh
-@@ -378,6 +378,325 @@
+@@ -378,6 +378,326 @@
    end
  
    // --------------------------------------------------------------------------
@@ -42,7 +42,8 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
 +  logic [16:0] turn_held       = '0;
 +  int          turn_evals      = 0;
 +
-+  // Edge times of core_clk, and the stream index that each lane edge drives
++  // Edge times of core_clk, the edge that samples the request, waits for creq_ready and the
++  // edge of the last transfer; a lane edge's time and the stream index that it drives
 +  always @(posedge core_clk) begin
 +    core_edge_time[int'(core_cycle % CORE_RING)] = $realtime;
 +    if (turn_want_req && trn_cap_req === 1'b1) begin
@@ -327,7 +328,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
    // Ordered-set stream
    // --------------------------------------------------------------------------
    bit     os_check_on = 1'b0;
-@@ -608,6 +927,7 @@
+@@ -608,6 +928,7 @@
    task automatic request_capture(input int aim_lane, input int aim_phase);
      wait (stream_index[aim_lane] == aim_phase);
      @(posedge core_clk);
@@ -335,7 +336,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
      for (int lane = 0; lane < 8; lane++) begin
        request_edge[lane] = rx_edge[lane];
      end
-@@ -663,6 +983,7 @@
+@@ -663,6 +984,7 @@
      end
      window_start[lane] = first;
      window_unique[lane] = (left == 1);
@@ -343,7 +344,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
    endtask
  
    // The window's last word is the PIPE beat of stream index start + 63, sampled one edge
-@@ -729,6 +1050,7 @@
+@@ -729,6 +1051,7 @@
      if (status[15:8] !== case_lane_on || status[19:18] !== trn_eq_phase || status[20] !== trn_rate) begin
        fail($sformatf("STATUS %08h after the capture: lane_on, phase or rate wrong", status));
      end
@@ -351,7 +352,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
  
      // The edge times of the window are still in the ring only shortly after the capture
      foreach (lanes[i]) begin
-@@ -809,6 +1131,16 @@
+@@ -809,6 +1132,16 @@
          fail($sformatf("turnaround %0d core cycles, more than %0d", turnaround, TURNAROUND_MAX));
        end
      end
@@ -368,7 +369,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
    endtask
  
    // Every row of one lane's window against the model's capture words; the sample of an
-@@ -981,6 +1313,7 @@
+@@ -981,6 +1314,7 @@
      reg_expect(ADDR_THRESH, 32'h0001FFFF, 32'h0, "THRESH after a core reset");
      reg_expect(ADDR_ABAND, 32'h000000FF, 32'h0, "ABAND after a core reset");
      reg_expect(ADDR_STATUS, 32'h00010000, 32'h0, "STATUS busy after a core reset");
@@ -376,7 +377,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
      if (!any_refused) begin
        reg_expect(ADDR_REFUSED, 32'h0000FFFF, 32'h0, "REFUSED after a core reset");
      end
-@@ -1030,6 +1363,7 @@
+@@ -1030,6 +1364,7 @@
    endtask
  
    task automatic send_capture_request(input bit by_register);
@@ -384,7 +385,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
      capture_base = creq_taken;
      if (by_register) begin
        reg_write(ADDR_CTRL, 32'h1);
-@@ -1050,6 +1384,7 @@
+@@ -1050,6 +1385,7 @@
      bit          slot;
      int          order [$];
      int          count;
@@ -392,7 +393,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
  
      for (int lane = 0; lane < 8; lane++) begin
        if (lanes[lane]) begin
-@@ -1066,6 +1401,16 @@
+@@ -1066,6 +1402,16 @@
      if (status[15:8] !== (status[7:0] & trn_lane_en) || status[19:18] !== trn_eq_phase || status[20] !== trn_rate) begin
        fail($sformatf("STATUS %08h after the capture: lane_on, phase or rate wrong", status));
      end
@@ -409,7 +410,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
      foreach (order[i]) begin
        window_start[order[i]] = -1;
        if (!abandoned[order[i]]) begin
-@@ -1111,6 +1456,7 @@
+@@ -1111,6 +1457,7 @@
      reg_expect(ADDR_ABAND, 32'h000000FF, 32'(abandoned), "ABAND");
      reg_expect(ADDR_REFUSED, 32'h0000FFFF, 32'(refused), "REFUSED");
      reg_expect(ADDR_STATUS, 32'h00010000, 32'h0, "STATUS busy");
@@ -417,7 +418,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
    endtask
  
    task automatic expect_no_request(input int cycles, input string when);
-@@ -1261,6 +1607,7 @@
+@@ -1261,6 +1608,7 @@
      #25.0;
      @(negedge core_clk);
      rx_rst_n[2] = 1'b1;
@@ -425,7 +426,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
      capture_base = creq_taken;
      request_cycle = core_cycle;
      trn_cap_req = 1'b1;
-@@ -1294,6 +1641,13 @@
+@@ -1294,6 +1642,13 @@
      wait_core_cycles(OS_SETTLE);
      os_expect_sets(8'hFF, 4);
      reg_expect(ADDR_DSKERR, 32'h0000FFFF, 32'h0, "DSKERR");
@@ -439,7 +440,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1739,6 +2093,7 @@
+@@ -1739,6 +2094,7 @@
      switch_lanes_on(8'h08);
      os_pause();
      wait_core_cycles(4);
@@ -447,7 +448,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
      send_capture_request(1'b0);
      finish_capture(8'h08, 8'h08, 0, 1'b0);
      reg_read(ADDR_STATUS, status);
-@@ -1760,6 +2115,7 @@
+@@ -1760,6 +2116,7 @@
      wait (rx_skipped[3] >= case_period[3] && rx_skipped[3] % case_period[3] == 0);
      rx_clk_run[3] = 1'b1;
      expect_no_request(600, "after the stopped lane's late done toggle");
@@ -455,7 +456,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
      reg_expect(ADDR_STATUS, 32'h00010000, 32'h0, "STATUS busy after the late done toggle");
      switch_lanes_on(8'h0F);
      os_pause();
-@@ -1839,6 +2195,7 @@
+@@ -1839,6 +2196,7 @@
      // Back-to-back requests, one during the capture, two during the evaluation
      hold_ready = 1'b1;
      creq_waited = 0;
@@ -463,7 +464,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
      capture_base = creq_taken;
      request_cycle = core_cycle;
      request_time = $realtime;
-@@ -1868,6 +2225,10 @@
+@@ -1868,6 +2226,10 @@
      end
      hold_ready = 1'b0;
      finish_capture(8'hFF, 8'h00, refused, 1'b0);
@@ -474,7 +475,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
      // While a request waits, at least the next lane's passes run (specification, section 7.3),
      // so at most six lanes' passes are left when creq_ready rises; 1,000 cycles cover the
      // crossings, prefetch and drain
-@@ -1908,7 +2269,7 @@
+@@ -1908,7 +2270,7 @@
    // --------------------------------------------------------------------------
    // Run regs_sweep: register accesses to the macros while the sweep uses them
    // --------------------------------------------------------------------------
@@ -483,7 +484,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
                                              16'h0FFF, 16'h1200, 16'h1314, 16'h4014, 16'h7FFF, 16'hF014};
  
    function automatic logic [31:0] free_row_value(input int row);
-@@ -2018,6 +2379,8 @@
+@@ -2018,6 +2380,8 @@
      $display("register latency during the sweep: at most %0d reg_clk cycles after the request was sampled", latency_max);
  
      finish_capture(8'hFF, 8'h00, 0, 1'b0);
@@ -492,7 +493,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
      check_results(7, 1'b0);
      reg_expect(ADDR_THRESH, 32'h0001FFFF, 32'(case_threshold), "THRESH after writes to unmapped addresses");
      for (int row = 56; row < 256; row += 13) begin
-@@ -2065,6 +2428,7 @@
+@@ -2065,6 +2429,7 @@
    // eight captures every lane meets every edge of the window
    task automatic capture_with_lane_resets(input int first_edge, input int capture);
      @(negedge core_clk);
@@ -500,7 +501,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
      capture_base  = creq_taken;
      request_cycle = core_cycle;
      request_time  = $realtime;
-@@ -2114,6 +2478,7 @@
+@@ -2114,6 +2479,7 @@
        end
        check_leading_requests(8'hFF, $sformatf("lane resets in capture start sweep %0d", capture));
        reg_expect(ADDR_STATUS, 32'h00010000, 32'h0, "STATUS busy after a capture with every lane abandoned");
@@ -508,7 +509,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
        wait_lanes_up(8'hFF);
      end
    endtask
-@@ -2297,6 +2662,199 @@
+@@ -2297,6 +2663,199 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -708,7 +709,7 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
    // Runs
    // --------------------------------------------------------------------------
    task automatic run_capture_case(input string name);
-@@ -2345,6 +2903,7 @@
+@@ -2345,10 +2904,12 @@
        "stopped_clock":                         run_stopped_clock();
        "requests":                              run_requests();
        "regs_sweep":                            run_regs_sweep();
@@ -716,3 +717,8 @@ diff -ru a/tb/rxeq_bench.svh b/tb/rxeq_bench.svh
        default: begin
          fail($sformatf("unknown +test=%s", test_name));
        end
+     endcase
++    $display("TURN checked after %0d evaluations", turn_evals);
+     finish_run();
+   endtask
+ 

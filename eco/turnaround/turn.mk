@@ -106,6 +106,10 @@ $(TURN)/$(2).odb: $(TURN)/$(2).hash $(LIB_DIR)/done
 	  -log $(TURN)/logs/$(2).log eco/turnaround/repair.tcl
 	$$(call need_line,$(TURN)/reports/$(2).txt,^changed cells)
 	$$(call need_file,$(TURN)/$(2)_pre.odb)
+	@# The nets that stopped the release's ECO route sessions with DRT-1231 stop
+	@# these too (the same pins in rehearsal): they start opened
+	@mkdir -p $(TURN)/reports; cat $$(wildcard $(BUILD)/reports/eco_open.txt $(BUILD)/reports/eco2_open.txt) \
+	  /dev/null | sort -u > $(TURN)/reports/$(2)_open.txt
 	@session=1; \
 	while :; do \
 	  echo "turn $(2): detailed route session $$$$session"; \
@@ -140,12 +144,15 @@ $(TURN)/final.gds: $(TURN)/final.hash $(LIB_DIR)/done
 	$(call TURN_TIME,gds) $(PYTHON_EXE) flow/gds.py $(TURN)/final.def $@
 	$(call need_file,$@)
 
-# Continuous integration: the ECO configuration's lock, design and bench
-# checks on the patched copy, beside the release's parts
+# Continuous integration: the ECO configuration's settings against the
+# release's, then its lock, design and bench checks on the patched copy,
+# beside the release's parts
 TURN_CI_JOBS ?= 2
 CI_PARTS += ci-turn
 .PHONY: ci-turn
 ci-turn: $(TURN_SRC)/done
+	python3 eco/turnaround/config_check.py signoff/rxeq.toml signoff/rxeq_turn.toml
+	python3 eco/turnaround/config_check.py --test signoff/rxeq.toml signoff/rxeq_turn.toml
 	signoff run signoff/rxeq_turn.toml -j $(TURN_CI_JOBS) --only lock,design,bench \
 	  --out $(SIGNOFF_OUT)/ci-turn
 
