@@ -71,6 +71,10 @@ proc touched_net {net} {
   return [expr {[$wire count] != $count || [$wire length] != $length}]
 }
 
+# Fillers go first: the first pass's route sessions placed them again under
+# the release's names, and a dont-touch filler cannot be removed (ODB-0362)
+remove_fillers
+
 # Only touched nets may change: every released cell and every untouched net is
 # dont-touch during the repair, so no path of the release is rebuilt
 set touched 0
@@ -110,7 +114,6 @@ foreach inst [$block getInsts] {
 # Repair, electrical first, then setup, then hold
 # scan_en and test_mode are free, as in the release's repairs, so that scan
 # paths through the new flops are repaired too.
-remove_fillers
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $eco_slew_margin
