@@ -56,7 +56,12 @@ $(TURN_SRC)/done: $(TURN)/src.hash
 
 # Synthesis of the patched RTL with the release's script and settings: the
 # reference of the equivalence check and the source of the netlist patch
-$(eval $(call turn_hash_rule,synth,$(TURN_SRC)/done flow/synth.tcl flow/config.tcl eco/turnaround/design.json,))
+# The copy's RTL is made by the src rule, so its files are summed in the
+# recipe rather than named as prerequisites
+$(TURN)/synth.hash: $(TURN_SRC)/done flow/synth.tcl flow/config.tcl eco/turnaround/design.json FORCE
+	@new=$@.new.$$$$; { sha256sum flow/synth.tcl flow/config.tcl eco/turnaround/design.json $(TURN_FILES); } \
+	  | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "turn synth: inputs changed"; fi
 
 $(TURN)/synth.v: $(TURN)/synth.hash $(LIB_DIR)/done
 	BUILD_DIR=$(TURN) RTL_FILES="$(TURN_FILES)" \
