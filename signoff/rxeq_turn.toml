@@ -129,10 +129,13 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["FILLER*", "DECAP*", "u_train_ctl.turn*", "u_regs.u_core.hit_turn*"]
 reason = "fill is removed and placed again around the new cells; the new flops of TURN are added sinks of existing core_clk leaves"
 
-# Goals from the patch's own count, set before the first ECO run.
-# The patch adds 199 cells: 36 scan flops, 126 cells of their cones and 37 of
-# the read term. The repair may add up to 51 buffers: hold on the 36 new scan
-# steps and the new register inputs, and slew on the read select's 17 loads.
+# Goals from the patch's own count, set before the first ECO run (turn-1).
+# The patch added 199 cells in turn-1: 36 scan flops, 126 cells of their cones
+# and 37 of the read term. The repair may add up to 51 buffers: hold on the 36
+# new scan steps and the new register inputs, and slew on the read select's 17
+# loads. From run turn-2 the patch also gives the new flops of each leaf a
+# scan enable buffer (9 cells), which leaves 42 for the repair; the bound is
+# not raised.
 [[goal]]
 figure = "cells_added"
 max = 250
@@ -150,9 +153,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 199 new nets and 80 released nets with new pins, two nets for each repair
-# buffer (102), and up to 39 neighbours that the router rewires (the release's
-# first ECO pass rewired 28)
+# 199 new nets and 80 released nets with new pins (the patch's count on the
+# tree stage's database; 71 on the release's final database), two nets for
+# each repair buffer (102), and up to 39 neighbours that the router rewires
+# (the release's first ECO pass rewired 28). From run turn-2 the 9 scan enable
+# buffers add 9 nets; the bound is not raised.
 [[goal]]
 figure = "nets_rerouted"
 max = 420

@@ -495,6 +495,9 @@ foreach flop $new_flops {
 # On each leaf the new flops go between the first adjacent pair of that leaf
 # on the chain: first -> new flops -> second, so the chain stays within the
 # leaf and its hold paths stay short.
+# Buffer of the new flops' scan enable, as the release's scan_en tree uses
+set scan_enable_buffer BUFx2_ASAP7_75t_R
+set scan_buffers {}
 set out [open $report_dir/patch_leaves.txt w]
 dict for {name flops} $assignment {
   set leaf  [dict get $leaf_of $name]
@@ -507,9 +510,21 @@ dict for {name flops} $assignment {
   dict set touched [$previous getName] $previous
   dict set touched [$enable getName] $enable
   dict set touched [$net getName] $net
+
+  # The new flops take scan_en through a buffer of their own: on the released
+  # buffer's net, four more pins left its capacitance to a repair that could
+  # only buffer the released flops, which are held (run turn-1, RSZ-3006)
+  set buffer_name [cell_name "turn_scan_en_[dict size $scan_buffers]"]
+  set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] $buffer_name]
+  set local  [odb::dbNet_create $block ${buffer_name}_Y]
+  [$buffer findITerm A] connect $enable
+  [$buffer findITerm Y] connect $local
+  dict set new_nets ${buffer_name}_Y $local
+  lappend new_insts $buffer
+  dict set scan_buffers $buffer_name 1
   foreach flop $flops {
     [$flop findITerm CLK] connect $net
-    [$flop findITerm SE] connect $enable
+    [$flop findITerm SE] connect $local
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
@@ -526,6 +541,8 @@ dict for {name flops} $assignment {
 }
 close $out
 report_line "clock leaves   [dict size $assignment] leaves take [llength $new_flops] flops"
+report_line "scan enable    [dict size $scan_buffers] buffers, one a leaf"
+report_line "added cells    [llength $new_insts] in all"
 
 # --------------------------------------------------------------------------
 # Placement
