@@ -97,18 +97,30 @@ $(TURN)/patch.odb: $(TURN)/patch.hash $(LIB_DIR)/done
 	$(call need_file,$@)
 
 # Repair of the touched nets in two passes, each with the release's ECO route
-# sessions: patch -> eco -> eco2. $(1) stage read, $(2) stage written
+# sessions: patch -> eco -> eco2. $(1) stage read, $(2) stage written, $(3) a
+# check that may find the stage met without repair (the second pass; the
+# first always repairs, since its new nets have no wires yet)
 define turn_eco_rule
 $(eval $(call turn_hash_rule,$(2),$(TURN)/$(1).odb eco/turnaround/repair.tcl flow/eco_route.tcl flow/extract.tcl \
-  flow/fill.tcl flow/corners.tcl $(COMMON) $(FLOW_SDC),$(SDC)))
+  flow/fill.tcl flow/corners.tcl $(COMMON) $(FLOW_SDC) $(3),$(SDC)))
 $(TURN)/$(2).odb: $(TURN)/$(2).hash $(LIB_DIR)/done
 	rm -f $(TURN)/$(1).spef $$@ $(TURN)/$(2)_pre.odb $(TURN)/reports/$(2).txt \
 	  $(TURN)/reports/$(2)_open.txt $(TURN)/reports/$(2)_attempts.txt
 	DB=$(TURN)/$(1).odb SPEF=$(TURN)/$(1).spef BUILD_DIR=$(TURN) \
 	  $$(call TURN_TIME,extract_$(1)) $(OPENROAD) -log $(TURN)/logs/extract_$(1).log flow/extract.tcl
 	$$(call need_file,$(TURN)/$(1).spef)
-	ECO_IN=$(1) ECO_OUT=$(2) $(TURN_RUN) $$(call TURN_TIME,$(2)) $(OPENROAD) \
-	  -log $(TURN)/logs/$(2).log eco/turnaround/repair.tcl
+	@repair=1; \
+	if [ -n "$(3)" ]; then \
+	  status=0; \
+	  ECO_IN=$(1) ECO_OUT=$(2) $(TURN_RUN) $$(call TURN_TIME,$(2)_check) $(OPENROAD) \
+	    -log $(TURN)/logs/$(2)_check.log $(3) || status=$$$$?; \
+	  if [ $$$$status -eq 0 ]; then repair=0; \
+	  elif [ $$$$status -ne 4 ]; then echo "turn $(2): check failed with status $$$$status"; exit 1; fi; \
+	fi; \
+	if [ $$$$repair -eq 1 ]; then \
+	  ECO_IN=$(1) ECO_OUT=$(2) $(TURN_RUN) $$(call TURN_TIME,$(2)) $(OPENROAD) \
+	    -log $(TURN)/logs/$(2).log eco/turnaround/repair.tcl || exit 1; \
+	fi
 	$$(call need_line,$(TURN)/reports/$(2).txt,^changed cells)
 	$$(call need_file,$(TURN)/$(2)_pre.odb)
 	@# The nets that stopped the release's ECO route sessions with DRT-1231 stop
@@ -128,11 +140,11 @@ $(TURN)/$(2).odb: $(TURN)/$(2).hash $(LIB_DIR)/done
 	  fi; \
 	  session=$$$$((session + 1)); \
 	done
-	$$(call need_line,$(TURN)/reports/$(2).txt,^detailed route)
+	$$(call need_line,$(TURN)/reports/$(2).txt,^detailed route\|^no repair)
 	$$(call need_file,$$@)
 endef
-$(eval $(call turn_eco_rule,patch,eco))
-$(eval $(call turn_eco_rule,eco,eco2))
+$(eval $(call turn_eco_rule,patch,eco,))
+$(eval $(call turn_eco_rule,eco,eco2,eco/turnaround/recheck.tcl))
 
 # Final database, extraction and GDS with the release's final stage
 $(eval $(call turn_hash_rule,final,$(TURN)/eco2.odb flow/final.tcl flow/gds.py flow/corners.tcl \
