@@ -118,16 +118,16 @@ from = ["core_rst_n", "reg_rst_n", "rx_rst_n*"]
 modes = ["shift"]
 reason = "in shift mode the reset inputs still reach only their synchronisers, all on scan_clk"
 
-# The ECO starts from release 1.2's final database. Exceptions:
-# - FILLER* and DECAP* cells: the ECO removes the release's filler and decap
-#   cells to make room for its new cells, and fills the rows again
-# - the new flops of TURN, its counter, its wait flag and the decode flop of
-#   0016h: they join existing core_clk leaves, so the clock tree gains sinks
+# The ECO starts from release 1.2's final database. The one exception: the
+# new flops of TURN, its counter, its wait flag and the decode flop of 0016h
+# join existing core_clk leaves, so the clock tree gains 36 sinks. The check
+# leaves filler and decap cells out of placement (run signoff-turn-1 failed
+# the FILLER* and DECAP* exceptions as matching no change).
 [frozen]
 start = "$release/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "DECAP*", "u_train_ctl.turn*", "u_regs.u_core.hit_turn*"]
-reason = "fill is removed and placed again around the new cells; the new flops of TURN are added sinks of existing core_clk leaves"
+except = ["u_train_ctl.turn*", "u_regs.u_core.hit_turn*"]
+reason = "the new flops of TURN are added sinks of existing core_clk leaves"
 
 # Goals from the patch's own count, set before the first ECO run (turn-1).
 # The patch added 199 cells in turn-1: 36 scan flops, 126 cells of their cones

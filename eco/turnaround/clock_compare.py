@@ -29,7 +29,12 @@ def read_report(folder, corner):
         sys.exit(f"clock_compare: {path} is missing  FAIL")
     rows = {}
     verdict = None
-    for line in path.read_text().splitlines():
+    lines = path.read_text().splitlines()
+    # The session's banner and messages come before the table
+    header = [index for index, line in enumerate(lines) if line.startswith("clock ")]
+    if not header:
+        sys.exit(f"clock_compare: {path} has no table header  FAIL")
+    for line in lines[header[0]:]:
         match = ROW.match(line)
         if match:
             domain = match.group(1)
