@@ -525,3 +525,41 @@ DRC and LVS               the macro cells, which are empty in the GDS: the block
                           a complete layout, and DRC and LVS at the top see the macros as empty
                           cells
 ========================  ======================================================================
+
+11. Release 1.3: ECO 1
+======================
+
+Release 1.3 is release 1.2 with ECO 1, the turnaround register TURN at 0016h (interface document,
+section 4.3; specification, section 15). It was made by a script on release 1.2's final database
+(run turn-3). What changes for integration is listed below.
+
+===============================  ===================================================================
+Item                             Release 1.3 against release 1.2
+===============================  ===================================================================
+function                         one read-only core register, TURN at 0016h; every other address
+                                 and behaviour unchanged; 0016h no longer reads 0
+ports, pins, pin order, outline  unchanged: sign-off's frozen check keeps them from release 1.2's
+                                 database, and the LEF view of release 1.3 equals release 1.2's
+                                 byte for byte (written by ``make turn-views`` and the release's
+                                 views script)
+placement                        every released cell in its place (frozen check); 212 cells added
+                                 beside their logic, among them 36 flops
+clock tree                       unchanged but for 36 added sinks on 9 existing core_clk leaves;
+                                 core_clk insertion and skew 341.9 / 61.2 ps at SS and 215.8 /
+                                 45.3 ps at FF (section 3.2 gives 341.9 / 61.3 and 215.8 / 45.3);
+                                 every other domain unchanged
+port timing                      the budgets of section 4 unchanged; ``creq_ready`` gains one
+                                 load after its input buffer; sign-off's port checks pass
+timing views                     new Liberty, SPEF, netlist and SDC views of the release 1.3
+                                 database (``make turn-views``, build folder ``build/turn/views``);
+                                 Liberty arcs move by the ECO's small changes; use these views with
+                                 release 1.3
+power and IR                     157.41 mW against 157.34 mW at TT on the workload; worst rail
+                                 1.73% in both
+scan                             chain 12 is 36 flops longer (1,491 flops); scan ports unchanged
+===============================  ===================================================================
+
+The sign-off state of release 1.3 is that of run signoff-turn-2 on run turn-3's database, given
+in the README. One limit of the ECO's own is missed: the worst untouched setup path at SS reads
++14.04 ps, 1.18 ps below release 1.2's +15.22 ps (sign-off's slack check passes); it is listed
+in ``signoff/pending``.

@@ -87,6 +87,19 @@ final-9    77ea017  final      +15.2       0.0       +5.0 FF    0 at 0.3   0    
                                                                                                      signoff-13: PASS;
                                                                                                      same layout as
                                                                                                      final-8
+final-10   009f44d  final      +15.2       0.0       +5.0 FF    0 at 0.3   0         11,314          signoff-14: PASS;
+                                                                                                     release 1.2 rebuilt,
+                                                                                                     equal to final-8
+turn-1     368e90b  eco        -           -         -          -          -         -               ECO 1; second pass
+                                                                                                     stopped (ODB-0362,
+                                                                                                     RSZ-3006)
+turn-2     6a1f93f  eco        -           -         -          -          -         -               second pass stopped
+                                                                                                     (signal 11)
+turn-3     3ebd858  eco        +10.9       0.0       +5.0 FF    -          0         11,344          ECO 1 database;
+                                                                                                     untouched setup
+                                                                                                     +14.04 ps (miss)
+ci-f       c3bb672  ci         -           -         -          -          -         -               CI PASS, 630 s,
+                                                                                                     ECO flow beside it
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
@@ -107,6 +120,8 @@ the repository. ci-e is ``.ci/run`` with an empty HOME in a fresh clone of commi
 the main checkout, while a flow run used 4 to 8 of the 15 cores beside it. ci-d is ``.ci/run`` with an empty HOME in a fresh clone of commit 8a49a6d
 outside the main checkout, on the machine that replaced the earlier one; there the lock check
 found no locked limits to compare and was not applicable, and every other part passed.
+final-10 and the ECO runs turn-1 to turn-3 are in ``runs/final-10.rst`` and ``runs/turn.rst``;
+ci-f is ``.ci/run`` with an empty HOME in a fresh clone of commit c3bb672, beside the ECO's flow.
 
 2. place-0: Gray pointer query
 ==============================

@@ -237,10 +237,27 @@ turn-clock-compare:
 	python3 eco/turnaround/clock_compare.py $(LOG_DIR) $(TURN)/logs
 	eco/turnaround/test_clock_compare.sh $(LOG_DIR) $(TURN)/logs
 
-# Hand-off views of the ECO's database, as the release's
+# Hand-off views of the ECO's database, as the release's views target writes
+# them. That target cannot run with BUILD set to the ECO's folder: there the
+# ECO's final database has two rules, and make went back to the ECO's
+# synthesis, so the views are written here from the finished database.
+TURN_VIEW_RUN = BUILD_DIR=$(TURN) DB=$(TURN)/final.odb PARASITICS=extracted \
+                $(OPENROAD) -log $(TURN)/logs/views_$(1).log flow/views.tcl
 .PHONY: turn-views
-turn-views: $(TURN)/final.gds
-	$(TURN_MAKE) views
+turn-views: $(LIB_DIR)/done
+	$(call need_file,$(TURN)/final.gds)
+	@mkdir -p $(TURN)/views
+	cp $(TURN)/final.gds $(TURN)/views/rxeq_top.gds
+	VIEW=lef $(call TURN_VIEW_RUN,lef)
+	VIEW=netlist $(call TURN_VIEW_RUN,netlist)
+	for corner in SS TT FF; do \
+	  for view in spef liberty; do \
+	    CORNER=$$corner VIEW=$$view $(call TURN_VIEW_RUN,$${view}_$$corner) || exit 1; \
+	  done; \
+	done
+	for mode in func shift; do \
+	  SDC_FILE=constraints/rxeq_$$mode.sdc VIEW=sdc $(call TURN_VIEW_RUN,sdc_$$mode) || exit 1; \
+	done
 
 # Four-state reset run on the ECO's RTL, with the release's bench and models
 TURN_XRESET_YOSYS = $(addprefix $(TURN_SRC)/,$(XRESET_YOSYS))
