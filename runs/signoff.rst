@@ -254,3 +254,22 @@ fresh clone of commit 77ea017 outside the main checkout, 1,926 s on 8 jobs. Its 
 Outside the main checkout the lock check has no locked limits to compare. Its figures were
 recorded into that clone's ``runs/signoff.csv``, and that file is identical to the one committed
 in the main checkout, which signoff-11 recorded.
+
+16. signoff-14 on final-10
+==========================
+
+``make signoff-run`` on run final-10, release 1.2 rebuilt in an empty build folder
+(``runs/final-10.rst``), 8 jobs, from the main checkout. Its last line::
+
+    SIGNOFF PASS rxeq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock and record checks ran and passed; its figures equal signoff-11's.
+
+17. signoff-turn-1 and signoff-turn-2 on turn-3
+===============================================
+
+The ECO's configuration (``signoff/rxeq_turn.toml``) on run turn-3 (``runs/turn.rst``, section
+5). signoff-turn-1 failed frozen (two exceptions that matched no change) and record (no row);
+signoff-turn-2, with the exceptions corrected and ``--record``, gives::
+
+    SIGNOFF PASS rxeq_turn: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

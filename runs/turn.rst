@@ -137,5 +137,24 @@ simulation, coverage and mutants among them, and failed two. The frozen check fa
 configuration excepted FILLER* and DECAP*, which the check leaves out and which so matched no
 change; the exceptions are now the 36 new flops alone. The record check had no row for the ECO's
 configuration in ``runs/signoff.csv``. Its goals read 212 cells added (bound 250), 0 removed,
-resized and moved, and 415 nets rerouted (bound 420). signoff-turn-2 is the run with
-``--record``.
+resized and moved, and 415 nets rerouted (bound 420).
+
+signoff-turn-2 ran with the frozen table's exceptions reduced to the 36 new flops, and with
+``--record``, on the same database (``turn/signoff-turn-2.txt``)::
+
+    SIGNOFF PASS rxeq_turn: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check passed 7 of 7 items, the clock tree with the 36 flops excepted; the goals passed
+7 of 7. Its figures are recorded in ``runs/signoff.csv`` under ``rxeq_turn``. The released
+configuration, run on final-10 as signoff-14, passes as well (``runs/final-10.rst``).
+
+6. Not run
+==========
+
+``make signoff`` of release and ECO together from a clean checkout was not run in this session;
+its parts ran one by one in the main checkout's build folder. The ECO's views (``make
+turn-views``) were written; the release's views were not written again except its LEF, which was
+compared with the ECO's and found equal. A first attempt at the ECO's views through the release's
+views target with the ECO's folder as build folder went back to the ECO's synthesis and removed
+the generated patch file; the file was made again by its rule, and the views are now written by
+their own target.

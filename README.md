@@ -8,26 +8,49 @@ macros, evaluates 28 receiver settings against each window with a 4-tap FIR and 
 model, and issues one coefficient request a lane. It is built in ASAP7 at a 1,125 MHz core clock
 with 18 macros.
 
-![routed layout of run final-8, release 1.2: lane strip west, the 4 x 4 capture macro array, engines and control east, deskew south-east; no router violation](runs/final-8/layout.png)
+![routed layout of run turn-3, release 1.3 (ECO 1 on release 1.2): lane strip west, the 4 x 4 capture macro array, engines and control east, deskew south-east; no router violation](runs/turn/layout.png)
 
-**Release 1.2** is run final-8 (`runs/final-8.rst`): the flow of commit 77ea017 from synthesis to
-GDS in a build folder that started empty on a newly installed machine, then `make signoff
-SIGNOFF_FLAGS=--record` at that commit, which found every stage's inputs unchanged and ran its
-checks. Its sign-off run signoff-11 (recorded in `runs/signoff.csv`) gives **SIGNOFF PASS**, 28
-checks passing, the lock check among them. The release run signoff-12 (`signoff run --release`
-on the same database from the main checkout) gives SIGNOFF PASS as well, 29 checks with the lock and record checks. Every part of `make signoff`
-passes, the project's clock report among them: core_clk reads 341.9 ps of insertion and 61.3 ps
-of skew at SS (limits 350 ps and 80 ps), with the fifth core_clk tree (specification, section
-11.2). `signoff/pending` is empty. Every figure below comes from final-8 and signoff-11 unless
-the row names another run; the flow that made them is that of commit 77ea017. Run final-9,
-`make signoff SIGNOFF_FLAGS=--record` of the same commit in a fresh clone with no build folder,
-rebuilt the same layout (identical final DEF, every stage report equal) and its sign-off run
-signoff-13 gives SIGNOFF PASS (27 checks; the lock check does not apply outside the main
-checkout), and its clock and Gray reports equal final-8's (`runs/final-8.rst`, section 7).Its scan flush passed too; the last part, the scan flush's failure test, was ended unfinished at
-the session's landing time, so final-9's `make signoff` has no summary line (the same test
-passed in final-8 on the same layout). Release 1.1 was run
-final-6 (`runs/final-6.rst`), whose core_clk tree missed insertion at SS (361.3 ps); release 1.0
-was run final-4 (`runs/final-4.rst`, 404.4 ps and 106.7 ps).
+**Release 1.3** is release 1.2 with ECO 1, the turnaround register TURN at 0016h (specification,
+sections 7.4, 8 and 15; interface document, section 4.3), made as a script on release 1.2's final
+database: run turn-3 (`runs/turn.rst`), scripts of commit 3ebd858, on run final-10, which rebuilt
+release 1.2 in an empty build folder equal to final-8 (`runs/final-10.rst`). The released RTL and
+stage scripts are unchanged; the RTL and bench changes are patches in `eco/turnaround/` that make
+applies to a copy. Sign-off run signoff-turn-2 of the ECO's configuration
+(`signoff/rxeq_turn.toml`, the same limits with a frozen table and its own goals) gives
+**SIGNOFF PASS**, 29 checks (equiv, frozen, goals, slack, clocks, gate simulation, coverage and
+mutants among them; recorded in `runs/signoff.csv`). Every project script passes on the ECO's database but one limit of the
+ECO's own: the worst untouched setup path at SS reads +14.04 ps against release 1.2's +15.22 ps,
+listed in `signoff/pending`. The released configuration still passes on final-10 (signoff-14,
+SIGNOFF PASS, 29 checks). One `make signoff` of both from a clean checkout was not run; its
+parts were run one by one in this session (`runs/turn.rst`, section 1). Release 1.3 is therefore
+not signed off as a whole.
+
+The table compares release 1.3 (turn-3, signoff-turn-1 and -2 and the project's scripts) with release
+1.2 (final-10 and signoff-14, equal to final-8 and signoff-11).
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Cells added / removed / resized / moved | - | 212 / 0 / 0 / 0 (goals 250 / 0 / 0 / 0) |
+| Nets rerouted | - | 415 (goal 420) |
+| Standard cells, cell area | 69,580, 11,314.4 um2 | 69,792, 11,343.6 um2 |
+| Setup, func, SS / TT / FF | +15.2 / +204.3 / +263.2 ps | +10.9 / +203.7 / +259.8 ps (worst touched: `ack_rdata[6]`) |
+| Hold, func, SS / TT / FF | +9.3 / +8.3 / +5.0 ps | +9.3 / +8.3 / +5.0 ps |
+| Worst untouched path, setup SS / hold FF | +15.22 / +4.99 ps | +14.04 (miss) / +4.99 ps |
+| core_clk insertion / skew, SS | 341.9 / 61.3 ps | 341.9 / 61.2 ps |
+| core_clk insertion / skew, FF | 215.8 / 45.3 ps | 215.8 / 45.3 ps |
+| rx_clk0-7, reg_clk insertion and skew | `runs/final-10/release_checks.txt` | unchanged in every domain (`runs/turn/clock_compare.txt`) |
+| Gray buses, worst delay / spread, SS | 222.6 / 121.7 ps | 222.6 / 121.7 ps |
+| Static IR drop, worst rail; power at TT | 1.73%; 157.34 mW | 1.73%; 157.41 mW |
+| Router violations, DRC, LVS | 0, 0, pass | 0, 0, pass |
+| Pins, pin order, outline, LEF | - | unchanged (frozen check; LEF equal byte for byte) |
+| Scan chains | 16, chain 12 of 1,455 flops | 16, chain 12 of 1,491 flops; flush passes |
+| Turnaround (bench run workload) | 14,388 | 14,388; TURN reads 14,384 with bit 16 at 0 |
+
+**Release 1.2** is run final-8 (`runs/final-8.rst`), rebuilt unchanged as final-10: the flow of
+commit 77ea017, SIGNOFF PASS in signoff-11 (28 checks) and in the release run signoff-12 (29).
+The targets table below gives release 1.2's figures; release 1.3 differs from it only as the
+table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0 was run final-4
+(`runs/final-4.rst`).
 
 ## Targets
 
@@ -55,7 +78,7 @@ was run final-4 (`runs/final-4.rst`, 404.4 ps and 106.7 ps).
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors in `runs/mutants.rst`) | met |
 | Scan flush, 16 chains | every chain | pass, and its failure test | met |
 | Four-state reset run | no unknown control output | pass | met |
-| CI time | about 20 minutes | 532 s (run ci-e, commit b272885, a fresh clone with an empty HOME, a flow run beside it); 477 s alone (ci-d) | met |
+| CI time | about 20 minutes | 630 s with the ECO configuration's part (run ci-f, commit c3bb672, a fresh clone with an empty HOME, the ECO flow beside it); 477 s alone (ci-d, before the ECO) | met |
 | Flow to GDS | one command | 7,672 s from a clean checkout in one command (final-9, commit 77ea017) | met |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12); `signoff/pending` is empty | met |
 
@@ -131,7 +154,21 @@ Open:
 - Branch cts-5 was lost with the earlier machine: the commits that the records of runs cts-5A
   to J, final-7a and final-7 name are not in the repository (`runs/cts.rst`, section 8).
 - Two mutants of the full draw and two in control logic survive with their reasons
-  (`runs/mutants.rst`); mutant 26 is equivalent by an induction outside the repository.
+  (`runs/mutants.rst`). Mutant 26 is equivalent by the induction of `make prove-deskew`, which
+  fails on a copy without the rollback (`make test-prove-deskew`); the sign-off command still
+  counts it as a survivor.
+- ECO 1: the worst untouched setup path at SS reads +14.04 ps in turn-3 against release 1.2's
+  +15.22 ps (`g_engine[3].u_engine.e4_min[8]`, +15.59 ps in the release; its own cells and wires
+  are the release's, its stages slower by 0.01 to 0.5 ps each, most likely by coupling to wires the
+  ECO's router rewired; not traced). One attempt; listed in `signoff/pending`.
+- ECO 1: `make signoff` of release and ECO from a clean checkout was not run. Its parts were run
+  one by one: final-10, signoff-14, the release's scripts, turn-3, signoff-turn-1 and -2 and the
+  ECO's scripts. The second pass's repair session crashed with signal 11 in run turn-2 on a layout
+  that met every limit; the pass now checks first, and the crash was not traced.
+- ECO 1: the router rewired 120 unchanged nets in the first pass (the release's first ECO pass
+  rewired 28); the nets-rerouted figure, 415, is near its goal of 420.
+- ECO 1's bench runs take about 7 to 10 s more than the released runs, which already exceed the
+  40 s that the sign-off command advises on a loaded machine (`runs/eco-bench.rst`, section 7).
 
 Sizing: 61,034 cells after synthesis and 69,580 after routing at NUM_ENGINES = 4 (final-8), against the
 planned 50,000; the specification (section 12) records the corrected size.
@@ -145,8 +182,8 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: side by side, the lock, design, bench, coverage and mutant checks, the four-state reset run and the flow to global placement; then the early constraint check and the floorplan and scan check with its failure test. Every part runs when another fails; a table of parts ends the run (477 s, run ci-d) |
-| `make signoff` | the flow to GDS with its ECO stage, the whole sign-off run, the clock and Gray reports with their failure tests, metrics, the scan flush and its failure test and the four-state reset run; passes only on SIGNOFF PASS with every script passing; `SIGNOFF_FLAGS=--record` or `--release` goes to the command |
+| `make ci` | the test command: side by side, the lock, design, bench, coverage and mutant checks, the four-state reset run and the flow to global placement; then the early constraint check and the floorplan and scan check with its failure test. It also runs the ECO configuration's settings check and its lock, design and bench checks on the patched copy. Every part runs when another fails; a table of parts ends the run (630 s, run ci-f, beside a flow run) |
+| `make signoff` | release 1.2 and ECO 1 side by side: the flow to GDS with its ECO stage, then the ECO's stages beside the release's sign-off run, and both databases' checks; the whole sign-off run, the clock and Gray reports with their failure tests, metrics, the scan flush and its failure test and the four-state reset run; passes only on SIGNOFF PASS with every script passing; `SIGNOFF_FLAGS=--record` or `--release` goes to the command |
 | `make signoff-checks` | the same checks on the databases as they stand |
 | `make final` | the flow to the final database and GDS under `build/rxeq/`: synth, floorplan, gplace, place, cts, grt, route, eco, eco2 (the ECO's second pass on its own extracted result) and final, each redone only when its inputs' content changes |
 | `signoff run signoff/rxeq.toml` | the whole sign-off run (23 minutes on 8 jobs, signoff-11) |
@@ -154,6 +191,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 | `make clock_report gray_report STAGE=final PARASITICS=extracted` | insertion, skew and Gray bus reports at SS and FF; `make test_clock_report test_gray_report STAGE=final` are their failure tests |
 | `make metrics`, `make scan_flush`, `make xreset` | utilisation and SLVT share; scan chain flush; four-state reset run |
 | `make engines` | own regression at NUM_ENGINES 5 and 8 (outside the sign-off bench) |
+| `make turn-final` | ECO 1 on the release's final database into `build/turn/`: patched sources, synthesis, netlist patch, two repair passes with the release's ECO route sessions, final stage and GDS |
+| `make turn-signoff-run`, `make turn-untouched`, `make turn-clock-compare` | the ECO's sign-off run; its untouched paths against the release's worst; its clock report against the release's, domain by domain; each with its failure test where it is the project's own check |
+| `make turn-views` | hand-off views of the ECO's database into `build/turn/views/` |
+| `make prove-deskew`, `make test-prove-deskew` | the induction behind mutant 26, and its failure test |
 | `python3 model/gen_cases.py` | regenerates the bench's stimulus and expected results in `tests/cases/` |
 
 `.ci/run` installs what is missing and calls `make ci`.
@@ -167,7 +208,9 @@ of both modes; they were built for final-8, the release, after its sign-off run.
 (`doc/integration.rst`) give the pins by edge, the clock and reset requirements, port budgets,
 insertion and skew per domain for balancing, the Gray bus table, power and IR with the macro
 powers assumed, and which figures are estimates because the kit's macros have only abstracts and
-a typical Liberty view. Their figures are those of final-8 and signoff-11.
+a typical Liberty view. Their figures are those of final-8 and signoff-11; section 11 gives what
+release 1.3 changes. `make turn-views` writes the same views of release 1.3's database into
+`build/turn/views/`; they were built for turn-3, and its LEF equals release 1.2's.
 
 ## Documents
 
