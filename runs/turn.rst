@@ -242,12 +242,19 @@ utilisation                          58.2%           58.3%           58.3%
 ===================================  ==============  ==============  ==============
 
 Section 4's table gives setup at TT and FF for release 1.2 and turn-3 as +204.3 / +263.2 ps and
-+203.7 / +259.8 ps. Release 1.2's pair is signoff-11's, on the earlier machine
-(``runs/final-8.rst``). On this machine the sign-off slack check reads +251.9 / +299.7 ps for
-release 1.2 on final-10 (signoff-14, a database equal to final-8 by its stage reports) and
-+251.9 / +302.5 ps for turn-3 (signoff-turn-1); the source of turn-3's pair in section 4 and the
-difference between the two machines' readings were not traced. The table above uses this
-machine's sign-off figures for all three; SS and every hold figure agree between the sources.
++203.7 / +259.8 ps. Those are the worst setup slack over register paths and output ports, the
+figure that the command writes for each corner; at TT and FF that worst is the output port
+``scan_out[14]`` (from ``g_engine[3].u_engine.e1_product[3][11]``). The table above gives the
+slack check's item for register paths alone (``setup/func/TT`` and ``setup/func/FF``). signoff-14
+gives both: 0.25194 ns for register paths and 0.2043 ns to output ports at TT, 0.29969 ns and
+0.26319 ns at FF. An earlier version of this section called the two pairs the readings of two
+machines and left the difference untraced; it was a difference of item, found by reading
+signoff-14's report. For turn-5 (signoff-turn-3's report in the main checkout's build folder) the output port
+figures are +103.4 / +207.0 / +260.0 ps at SS / TT / FF, against +104.1 / +204.3 / +263.2 ps for
+release 1.2. The cause of the change on the ``scan_out[14]`` path (-0.7 ps at SS, +2.7 ps at TT,
+-3.2 ps at FF) was not traced; at SS, the corner of the untouched-path limit, that path keeps
+88 ps more than the limit of +15.2 ps. SS and every hold figure agree between the
+sources.
 
 ``make turn-untouched`` passes on turn-5 (``turn/untouched-5.txt``): the worst untouched setup
 path at SS is the release's own worst, ``u_deskew.g_lane[5].g_slot[0].g_pair[6].u_pair_icg``,

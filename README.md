@@ -35,7 +35,8 @@ slack check's.
 | Cells added / removed / resized / moved | - | 212 / 0 / 0 / 0 (goals 250 / 0 / 0 / 0) |
 | Nets rerouted | - | 453 (goal 460, raised from 420 before turn-5 with its reason) |
 | Standard cells, cell area | 69,580, 11,314.4 um2 | 69,792, 11,343.6 um2 |
-| Setup, func, SS / TT / FF | +15.2 / +251.9 / +299.7 ps | +11.0 / +251.9 / +302.3 ps (worst touched: `ack_rdata[6]`) |
+| Setup, func, register paths, SS / TT / FF | +15.2 / +251.9 / +299.7 ps | +11.0 / +251.9 / +302.3 ps (worst touched: `ack_rdata[6]`) |
+| Setup, func, register to output port, SS / TT / FF | +104.1 / +204.3 / +263.2 ps | +103.4 / +207.0 / +260.0 ps (`scan_out[14]` at TT and FF) |
 | Hold, func, SS / TT / FF | +9.3 / +8.3 / +5.0 ps | +9.3 / +8.3 / +5.0 ps |
 | Worst untouched path, setup SS / hold FF | +15.22 / +4.99 ps | +15.23 / +4.99 ps (turn-3: +14.04, a miss) |
 | core_clk insertion / skew, SS | 341.9 / 61.3 ps | 341.9 / 61.2 ps |
@@ -59,7 +60,7 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 
 | Target | Limit | Measured (run final-8, commit 77ea017, and its sign-off run signoff-11, unless named) | State |
 |---|---|---|---|
-| Setup, func, SS / TT / FF | slack >= 0 | +15.2 / +204.3 / +263.2 ps | met |
+| Setup, func, SS / TT / FF | slack >= 0 | +15.2 / +204.3 / +263.2 ps, the worst of register paths and output ports (signoff-14 on final-10 gives the same figures: at TT and FF the worst is the output port `scan_out[14]`; register paths alone +251.9 / +299.7) | met |
 | Hold, func, SS / TT / FF | slack >= 0 | +9.3 / +8.3 / +5.0 ps | met |
 | Setup and hold, shift | slack >= 0 | setup +5.56 ns or more; hold +9.3 / +8.3 / +5.0 ps | met |
 | Transition, capacitance, fanout | 200 ps and the kit's limits | 0 pins over; worst transition 190.0 ps at SS | met |
@@ -139,6 +140,12 @@ Closed in the closure pass (`runs/runs.rst` lists the runs):
 - Port buffers (R-7), the rtl check (R-8: synthesis had joined the engine's `e3_y` words),
   `make signoff` (R-9) and CI in 8 minutes (R-10: 477 s in run ci-d).
 - The reset test plan (specification, section 14) with a tenth bench run.
+- Setup at TT and FF, read two ways: the targets table's +204.3 / +263.2 ps is the worst setup
+  slack over register paths and output ports, which at TT and FF is the output port `scan_out[14]`
+  (the command's figure for the corner); the release 1.3 table's +251.9 / +299.7 ps is the slack
+  check's item for register paths alone. signoff-14 on final-10 gives both pairs
+  (`output_setup/func/TT` 0.2043 ns, `setup/func/TT` 0.25194 ns), so the earlier note of a
+  difference between two machines was a misreading; the release 1.3 table now lists both.
 
 Open:
 
@@ -177,9 +184,6 @@ Open:
   read the RTL (synthesis, the four-state reset run) read that copy whatever ECO folder make is
   given; run turn-5 in `build/turn-sp` read an equal copy there, and its four-state reset run
   passes only with the default folder.
-- Setup at TT and FF: signoff-11 on the earlier machine read +204.3 / +263.2 ps for release 1.2;
-  signoff-14 on this machine reads +251.9 / +299.7 ps on an equal database. The difference was not
-  traced; the targets table keeps signoff-11's figures, the release 1.3 table this machine's.
 - ECO 1's bench runs take about 7 to 10 s more than the released runs, which already exceed the
   40 s that the sign-off command advises on a loaded machine (`runs/eco-bench.rst`, section 7).
 
