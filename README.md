@@ -157,7 +157,12 @@ Open:
   (9.4 ps at FF in final-8's first pass). The second pass catches that on the few paths involved;
   a loss in the second pass's own reroute would be caught only by the final stage and sign-off.
 - The cause of DRT-1231 inside the router was not traced; the restart opens the named nets, at
-  most five sessions a pass.
+  most five sessions a pass. A probe on final-10's databases (an OpenROAD session outside the
+  flow, not committed) read the three pins that stop the first pass (the SE pins of
+  `g_lane[4].u_ebuf.storage[137]`, `g_lane[5].u_ebuf.storage[68]` and
+  `u_deskew.slot_data[797]`): each keeps its net, its placement and its preferred access point
+  from the routed database to the repaired one, so the stop does not come from a changed
+  connection or a moved cell on those pins.
 - 13 of 296 small-gate leaf inputs exceed 50 ps of slew at SS at the tree stage (worst 65.3 ps,
   run cts-6), where ICGx5, the largest gate, cannot drive its leaves faster; at TT they reach
   53.4 ps, and every register clock pin is within 60 ps (54.5 ps in signoff-11).
