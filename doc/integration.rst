@@ -561,7 +561,9 @@ scan                             chain 12 is 36 flops longer (1,491 flops); scan
 ===============================  ===================================================================
 
 The sign-off state of release 1.3 is that of run signoff-turn-3 on
-run turn-5's database (SIGNOFF PASS), given in the README. Untouched paths keep release 1.2's
+run turn-5's database (SIGNOFF PASS), given in the README. Run make-signoff-2 rebuilt releases 1.2
+and 1.3 from a clean checkout with one ``make signoff`` (final DEFs equal to final-10's and
+turn-5's byte for byte), with SIGNOFF PASS for both configurations and every script passing. Untouched paths keep release 1.2's
 worst slack: setup at SS +15.23 ps against +15.22 ps, hold at FF +4.99 ps in both. Ten touched
 nets of the read term carry a spacing rule of three times the layer spacing on M2 to M7 (rule
 ``eco_space3`` in the database); the LEF view is unchanged by it.

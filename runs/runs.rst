@@ -113,6 +113,10 @@ make-      ec09625  signoff    +15.2       0.0       +5.0 FF    -          0    
 signoff-1                                                                                            final-10's; both
                                                                                                      sign-off runs PASS;
                                                                                                      fails turn-untouched
+make-      090f681  signoff    +11.0       0.0       +5.0 FF    -          0         11,344          make signoff PASS,
+signoff-2                                                                                            22 of 22 parts; both
+                                                                                                     DEFs equal final-10's
+                                                                                                     and turn-5's
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in

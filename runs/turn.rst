@@ -29,7 +29,7 @@ signoff-turn-1  6a1f93f  ``make turn-signoff-run``                   FAIL: froze
                                                                      nothing), record (no row)
 signoff-turn-2  3b7f9a9  ``make turn-signoff-run`` with              section 5
                          ``SIGNOFF_FLAGS=--record``
-turn-4          2804fd3  ``make turn-final`` in an empty folder,     stopped by hand in the
+turn-4          2804fd3  ``make turn-final`` in an empty folder,     stopped in the
                 and a    with a spacing rule on every rerouted net   first route session: 2,856
                 change   of the first pass (not committed; section   violations after three
                          6)                                          router passes
@@ -44,6 +44,8 @@ signoff-turn-3  6af848b  ``make TURN=build/turn-sp turn-signoff-run  SIGNOFF PAS
                          SIGNOFF_FLAGS=--record``                    section 8
 make-signoff-1  ec09625  ``make signoff`` in a clean clone with an   section 9
                          empty HOME
+make-signoff-2  090f681  ``make signoff`` in a clean clone with an   make signoff PASS, 22 of
+                         empty HOME, with the spacing stage          22 parts; section 10
 ==============  =======  ==========================================  ==========================
 
 2. Run turn-1: two stops in the second pass
@@ -320,15 +322,58 @@ turn-3 did: the ECO's first pass report equals turn-3's line for line, and its s
 final slack lines equal turn-3's. The ECO's goals read 212 cells added and 415 nets rerouted.
 
 This run shows that one command rebuilds release 1.2 and the ECO from a clean checkout, runs both
-sign-off runs and every script, and ends within a session (3 h 46 min). It does not show a pass of
-release 1.3 as it now stands: no clean-checkout ``make signoff`` has run at 99990f9 or later.
+sign-off runs and every script, and ends within a session (3 h 46 min). It did not show a pass of
+release 1.3 as it stands since the spacing stage; make-signoff-2 (section 10) does.
 
-10. Not run
+10. make-signoff-2: release 1.3 from a clean checkout
+=====================================================
+
+make-signoff-2 is ``make signoff`` of commit 090f681 in a fresh clone outside the main checkout,
+with an empty HOME and no build folder, started at 01:41 UTC on 2026-12-25 with no other flow
+run on the machine beside it (two short OpenROAD sessions of a probe aside;
+``make-signoff-2/summary.txt``). Commit 090f681 holds the ECO's scripts of run turn-5, the
+spacing stage among them; the commits after it change records and documents only. The run
+took 12,589 s (3 h 30 min) and ended with ``make signoff PASS after 12589 s``: all 22 parts passed.
+
+Release 1.2 remade unchanged: the flow part ``final`` passed in 7,534 s. 58 of final-8's 60 stage
+report lines are equal; the two others are run times (global route and detailed route). The final
+DEF's sha256, b8699ac7dfc78eba99e6c94a4033a20dbadb49af6cd20709d36278de2f18be3f, equals final-10's
+and make-signoff-1's. The release's ECO route sessions stopped twice with DRT-1231 and routed in
+the third, as in final-8, final-10 and make-signoff-1.
+
+The ECO remade turn-5: ``turn-final`` passed in 2,825 s beside the release's sign-off run and
+checks, and its final DEF's sha256,
+deffd06518345f2af9d18d2dfce68472f5054bf8a5583cc9ea2752e3fe1f5139, equals turn-5's and turn-6's.
+Its first pass started with the three nets opened and routed in one session; its spacing stage
+routed in one session.
+
+Both sign-off runs passed. The lock check is not applicable in a clone outside the main checkout:
+the command found no locked limits to compare there (as in CI runs ci-d and ci-g)::
+
+    SIGNOFF PASS rxeq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rxeq_turn: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The release's sign-off run took 1,483 s beside the ECO's stages; the ECO's took 1,585 s beside the
+scan flush checks and the ECO's scripts. Their figures equal signoff-14's and signoff-turn-3's (setup at SS
+0.015223 and 0.011001 ns, hold at FF 0.004992 ns in both, power 157.34 and 157.41 mW, 61,034 cells
+after synthesis, turnaround 14,388 cycles). The ECO's goals read 212 cells added, 0 removed,
+resized and moved, and 453 nets rerouted (goal 460); frozen 7 of 7 items; mutants 27 of 30 and 18
+of 20. The record check passed in both (16 figures each), against the clone's
+``runs/signoff.csv``, which is the committed one.
+
+Every project script passed on both databases. ``turn-untouched`` read the worst untouched setup
+at SS +15.23 ps against the release's +15.22 ps, the touched worst +11.00 ps (``ack_rdata[6]``),
+and hold at FF +4.99 ps in both, as turn-5 did.
+
+This run is the done condition of ECO 1: one command from a clean checkout rebuilds release 1.2
+unchanged and release 1.3 as turn-5, gives SIGNOFF PASS for both configurations and passes every
+script, in 3 h 30 min on this machine.
+
+11. Not run
 ===========
 
-The ECO's configuration was not run through ``make signoff`` at commit 99990f9 or later from a
-clean checkout: make-signoff-1 ran at ec09625, before the spacing stage. The views of turn-5
-were written (``make TURN=build/turn-sp turn-views``); the release's were not written again.
+The views were not written in make-signoff-2 (``make signoff`` does not write them); release 1.3's
+views are turn-5's and turn-6's (section 7).
 
 In the session of turn-1 to turn-3 (the text of that session's record): the ECO's views of turn-3
 (``make turn-views``) were written; the release's views were not written again except its LEF,

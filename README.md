@@ -22,9 +22,14 @@ and mutants among them; recorded in `runs/signoff.csv`), and every project scrip
 ECO's database, the untouched-path limit among them (+15.23 ps against release 1.2's +15.22 ps at
 SS in turn-5, `runs/turn/untouched-5.txt`, after a spacing stage for the new wires that coupled to an engine path; `runs/turn.rst`,
 section 6). The released configuration still passes on final-10 (signoff-14, SIGNOFF PASS, 29
-checks). One `make signoff` of both from a clean checkout ran at commit ec09625, before the
-spacing stage (make-signoff-1, `runs/turn.rst`, section 9); none has run at 99990f9 or later.
-Release 1.3 is therefore not signed off as a whole by one command.
+checks). One `make signoff` of both from a clean checkout, run make-signoff-2 of commit 090f681
+(`runs/turn.rst`, section 10; `runs/make-signoff-2/summary.txt`), passed all 22 parts in 12,589 s:
+it rebuilt release 1.2 with a final DEF equal to final-10's byte for byte and release 1.3 with a
+final DEF equal to turn-5's byte for byte, and gave SIGNOFF PASS for both configurations (28 and
+29 checks; the lock check is not applicable in a clone outside the main checkout, where the
+command finds no locked limits, and ran and passed in signoff-14 and signoff-turn-3 in the main
+checkout). Release 1.3 is signed off. The commits after 090f681 change records and documents
+only.
 
 The table compares release 1.3 (turn-5, signoff-turn-3 and the project's scripts) with release
 1.2 (final-10 and signoff-14, equal to final-8 and signoff-11). Slack figures are the sign-off
@@ -83,8 +88,8 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Scan flush, 16 chains | every chain | pass, and its failure test | met |
 | Four-state reset run | no unknown control output | pass | met |
 | CI time | about 20 minutes | 574 s with the ECO configuration's part (run ci-g, commit 8e65bfc, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable); 630 s in ci-f (commit c3bb672, the ECO flow beside it) | met |
-| Flow to GDS | one command | 7,672 s from a clean checkout in one command (final-9, commit 77ea017) | met |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); `signoff/pending` holds one project row, ECO 1's clean-checkout `make signoff` not yet run at the current scripts | met for release 1.2 |
+| Flow to GDS | one command | release 1.2 in 7,534 s and release 1.3's ECO in 2,825 s more, from a clean checkout in one command (make-signoff-2, commit 090f681); 7,672 s for release 1.2 in final-9 (commit 77ea017) | met |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty | met |
 
 ## Closed and open
 
@@ -140,6 +145,10 @@ Closed in the closure pass (`runs/runs.rst` lists the runs):
 - Port buffers (R-7), the rtl check (R-8: synthesis had joined the engine's `e3_y` words),
   `make signoff` (R-9) and CI in 8 minutes (R-10: 477 s in run ci-d).
 - The reset test plan (specification, section 14) with a tenth bench run.
+- ECO 1's done condition: `make signoff` from a clean checkout passes all 22 parts for release
+  1.2 and release 1.3 (make-signoff-2, commit 090f681, 12,589 s, `runs/turn.rst` section 10).
+  The first such run, make-signoff-1 at ec09625, predated the spacing stage and failed only
+  `turn-untouched` (+14.04 ps), as turn-3 had (`runs/turn.rst`, section 9).
 - Setup at TT and FF, read two ways: the targets table's +204.3 / +263.2 ps is the worst setup
   slack over register paths and output ports, which at TT and FF is the output port `scan_out[14]`
   (the command's figure for the corner); the release 1.3 table's +251.9 / +299.7 ps is the slack
@@ -172,14 +181,6 @@ Open:
   (`runs/mutants.rst`). Mutant 26 is equivalent by the induction of `make prove-deskew`, which
   fails on a copy without the rollback (`make test-prove-deskew`); the sign-off command still
   counts it as a survivor.
-- ECO 1: `make signoff` of release and ECO from a clean checkout ran once, at commit ec09625,
-  before the spacing stage (make-signoff-1, `runs/turn.rst`, section 9): 13,556 s; release 1.2's
-  final DEF equal to final-10's byte for byte; both sign-off runs SIGNOFF PASS (the lock check not
-  applicable in a clone outside the main checkout); 21 of 22 parts passed, and `turn-untouched`
-  failed as in turn-3, since that commit's ECO lacks the spacing stage. Listed in
-  `signoff/pending` (row `make_signoff_turn`). No clean-checkout `make signoff` has run at 99990f9 or
-  later; release 1.3's parts ran one by one: final-10, signoff-14, the release's scripts, turn-5,
-  signoff-turn-3 and the ECO's scripts.
 - ECO 1: the second pass's repair session crashed with signal 11 in run turn-2 on a layout that
   met every limit; the pass now checks first, and the crash was not traced.
 - ECO 1: the router rewired 120 unchanged nets in the first pass (the release's first ECO pass
