@@ -273,3 +273,27 @@ The ECO's configuration (``signoff/rxeq_turn.toml``) on run turn-3 (``runs/turn.
 signoff-turn-2, with the exceptions corrected and ``--record``, gives::
 
     SIGNOFF PASS rxeq_turn: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+18. signoff-turn-3 and signoff-turn-4 on turn-5
+===============================================
+
+signoff-turn-3 (``--record``, commit 6af848b) and signoff-turn-4 (``--release``, commit 2d31c5e,
+after make-signoff-2 and with ``signoff/pending`` empty) ran the ECO's configuration on run
+turn-5's database from the main checkout (``runs/turn.rst``, sections 8 and 10). signoff-turn-4
+took 1,614 s on 8 jobs; its lock, frozen, goals and record checks ran and passed
+(``turn/signoff-turn-4.txt``)::
+
+    SIGNOFF PASS rxeq_turn: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+19. What the rtl check leaves out
+=================================
+
+The rtl check compares the final netlist with the RTL. Its notes in signoff-14 and
+signoff-turn-4 say what it does not prove: it compares with ``scan_en`` at 0 only; it leaves the
+16 ``scan_out`` outputs out; and 12 compare points, bits of ``u_regs.u_core.req_last``, rest on 64
+random runs of 20,000 cycles (no difference found) instead of a proof: 15,780 of 15,792 register
+next states are proved in release 1.2 and 15,816 of 15,828 in release 1.3. Why those 12 points
+are not proved was not traced. The scan path is exercised by the scan flush simulation of the
+final netlist (``make scan_flush``), which shifts every chain; it does not compare the netlist
+with the RTL.
+

@@ -46,6 +46,8 @@ make-signoff-1  ec09625  ``make signoff`` in a clean clone with an   section 9
                          empty HOME
 make-signoff-2  090f681  ``make signoff`` in a clean clone with an   make signoff PASS, 22 of
                          empty HOME, with the spacing stage          22 parts; section 10
+signoff-turn-4  2d31c5e  ``make TURN=build/turn-sp turn-signoff-run  SIGNOFF PASS, 30 checks;
+                         SIGNOFF_FLAGS=--release``                   section 8
 ==============  =======  ==========================================  ==========================
 
 2. Run turn-1: two stops in the second pass
@@ -292,6 +294,15 @@ Goals: 212 cells added (bound 250), 0 removed, resized and moved, 453 nets rerou
 Frozen: 7 of 7 items, the clock tree with the 36 new flops excepted. Its figures replace
 signoff-turn-2's under ``rxeq_turn`` in ``runs/signoff.csv`` (setup 0.011001 ns, wire
 684,250 um; the other figures are unchanged).
+
+signoff-turn-4 is the release run of the same database (``--release``, commit 2d31c5e), after
+make-signoff-2 (section 10) and with ``signoff/pending`` empty, 1,614 s on 8 jobs
+(``turn/signoff-turn-4.txt``)::
+
+    SIGNOFF PASS rxeq_turn: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its record check compared 16 figures with ``runs/signoff.csv`` and passed; goals and frozen items
+read as in signoff-turn-3.
 
 9. make signoff from a clean checkout
 =====================================

@@ -28,8 +28,10 @@ it rebuilt release 1.2 with a final DEF equal to final-10's byte for byte and re
 final DEF equal to turn-5's byte for byte, and gave SIGNOFF PASS for both configurations (28 and
 29 checks; the lock check is not applicable in a clone outside the main checkout, where the
 command finds no locked limits, and ran and passed in signoff-14 and signoff-turn-3 in the main
-checkout). Release 1.3 is signed off. The commits after 090f681 change records and documents
-only.
+checkout). The release run of the ECO's configuration, signoff-turn-4 (`--release`, commit
+2d31c5e, main checkout, `signoff/pending` empty), gives **SIGNOFF PASS** with 30 checks, lock and
+record among them (`runs/turn/signoff-turn-4.txt`). Release 1.3 is signed off. The commits after
+090f681 change records and documents only.
 
 The table compares release 1.3 (turn-5, signoff-turn-3 and the project's scripts) with release
 1.2 (final-10 and signoff-14, equal to final-8 and signoff-11). Slack figures are the sign-off
@@ -89,7 +91,7 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Four-state reset run | no unknown control output | pass | met |
 | CI time | about 20 minutes | 574 s with the ECO configuration's part (run ci-g, commit 8e65bfc, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable); 630 s in ci-f (commit c3bb672, the ECO flow beside it) | met |
 | Flow to GDS | one command | release 1.2 in 7,534 s and release 1.3's ECO in 2,825 s more, from a clean checkout in one command (make-signoff-2, commit 090f681); 7,672 s for release 1.2 in final-9 (commit 77ea017) | met |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty | met |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, release run signoff-turn-4, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty | met |
 
 ## Closed and open
 
@@ -190,6 +192,11 @@ Open:
   read the RTL (synthesis, the four-state reset run) read that copy whatever ECO folder make is
   given; run turn-5 in `build/turn-sp` read an equal copy there, and its four-state reset run
   passes only with the default folder.
+- The sign-off rtl check (final netlist against RTL) is not a full proof: it compares with
+  `scan_en` at 0 only, leaves the 16 `scan_out` outputs out, and 12 compare points
+  (`u_regs.u_core.req_last` bits) rest on 64 random runs of 20,000 cycles: 15,780 of 15,792
+  register next states proved in release 1.2 (signoff-14), 15,816 of 15,828 in release 1.3
+  (signoff-turn-4). Why the 12 are not proved was not traced (`runs/signoff.rst`, section 19).
 - ECO 1's bench runs take about 7 to 10 s more than the released runs, which already exceed the
   40 s that the sign-off command advises on a loaded machine (`runs/eco-bench.rst`, section 7).
 
