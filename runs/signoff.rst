@@ -292,8 +292,11 @@ The rtl check compares the final netlist with the RTL. Its notes in signoff-14 a
 signoff-turn-4 say what it does not prove: it compares with ``scan_en`` at 0 only; it leaves the
 16 ``scan_out`` outputs out; and 12 compare points, bits of ``u_regs.u_core.req_last``, rest on 64
 random runs of 20,000 cycles (no difference found) instead of a proof: 15,780 of 15,792 register
-next states are proved in release 1.2 and 15,816 of 15,828 in release 1.3. Why those 12 points
-are not proved was not traced. The scan path is exercised by the scan flush simulation of the
+next states are proved in release 1.2 and 15,816 of 15,828 in release 1.3. The command's log of
+the check (``rtl/abc.log`` in its output folder) shows its ABC line, ``&fraig -x -C 100; &sat -a -z
+-C 100``: each point has a budget of 100 conflicts, and the 12 points, the upper bits of the
+32-bit words, one a lane (bits 29 to 31, 62, 63, 93, 95, 127, 157, 158, 190 and 221), stay undecided within it
+(``rtl/points.txt``). What in their logic makes them hard was not traced. The scan path is exercised by the scan flush simulation of the
 final netlist (``make scan_flush``), which shifts every chain; it does not compare the netlist
 with the RTL.
 

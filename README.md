@@ -196,7 +196,9 @@ Open:
   `scan_en` at 0 only, leaves the 16 `scan_out` outputs out, and 12 compare points
   (`u_regs.u_core.req_last` bits) rest on 64 random runs of 20,000 cycles: 15,780 of 15,792
   register next states proved in release 1.2 (signoff-14), 15,816 of 15,828 in release 1.3
-  (signoff-turn-4). Why the 12 are not proved was not traced (`runs/signoff.rst`, section 19).
+  (signoff-turn-4). The command's ABC call gives each point 100 conflicts, and these 12 stay
+  undecided within it; what in their logic makes them hard was not traced (`runs/signoff.rst`,
+  section 19).
 - ECO 1's bench runs take about 7 to 10 s more than the released runs, which already exceed the
   40 s that the sign-off command advises on a loaded machine (`runs/eco-bench.rst`, section 7).
 
