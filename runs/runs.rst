@@ -117,6 +117,8 @@ make-      090f681  signoff    +11.0       0.0       +5.0 FF    -          0    
 signoff-2                                                                                            22 of 22 parts; both
                                                                                                      DEFs equal final-10's
                                                                                                      and turn-5's
+ci-h       4e420be  ci         -           -         -          -          -         -               CI PASS, 531 s,
+                                                                                                     fresh clone, empty HOME
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
@@ -137,11 +139,13 @@ the repository. ci-e is ``.ci/run`` with an empty HOME in a fresh clone of commi
 the main checkout, while a flow run used 4 to 8 of the 15 cores beside it. ci-d is ``.ci/run`` with an empty HOME in a fresh clone of commit 8a49a6d
 outside the main checkout, on the machine that replaced the earlier one; there the lock check
 found no locked limits to compare and was not applicable, and every other part passed.
-final-10 and the ECO runs turn-1 to turn-6 and make-signoff-1 are in ``runs/final-10.rst`` and ``runs/turn.rst``;
+final-10 and the ECO runs turn-1 to turn-6, make-signoff-1 and make-signoff-2 are in ``runs/final-10.rst`` and ``runs/turn.rst``;
 ci-f is ``.ci/run`` with an empty HOME in a fresh clone of commit c3bb672, beside the ECO's flow;
 ci-g the same for commit 8e65bfc (the ECO's spacing stage and the coupling reader's failure test
 in ci-turn), with no flow run beside it; there, as in ci-d, the lock check found no locked limits
-to compare beside the clone and was not applicable, and every other part passed.
+to compare beside the clone and was not applicable, and every other part passed. ci-h is the same
+for commit 4e420be, after make-signoff-2 and the release run signoff-turn-4, with no other run
+beside it: CI PASS after 531 s, every part passing (ci-turn 85 s).
 
 2. place-0: Gray pointer query
 ==============================
