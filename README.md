@@ -89,7 +89,7 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors in `runs/mutants.rst`) | met |
 | Scan flush, 16 chains | every chain | pass, and its failure test | met |
 | Four-state reset run | no unknown control output | pass | met |
-| CI time | about 20 minutes | 531 s with the ECO configuration's part (run ci-h, commit 4e420be, a fresh clone with an empty HOME); 574 s in ci-g (commit 8e65bfc, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable); 630 s in ci-f (commit c3bb672, the ECO flow beside it) | met |
+| CI time | about 20 minutes | 531 s with the ECO configuration's part (run ci-h, commit 4e420be, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable; in the main checkout it runs and passes); 574 s in ci-g (commit 8e65bfc, the same conditions); 630 s in ci-f (commit c3bb672, the ECO flow beside it) | met |
 | Flow to GDS | one command | release 1.2 in 7,534 s and release 1.3's ECO in 2,825 s more, from a clean checkout in one command (make-signoff-2, commit 090f681); 7,672 s for release 1.2 in final-9 (commit 77ea017) | met |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, release run signoff-turn-4, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty | met |
 
