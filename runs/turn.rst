@@ -376,6 +376,12 @@ Every project script passed on both databases. ``turn-untouched`` read the worst
 at SS +15.23 ps against the release's +15.22 ps, the touched worst +11.00 ps (``ack_rdata[6]``),
 and hold at FF +4.99 ps in both, as turn-5 did.
 
+Since both final DEFs equal the committed runs' byte for byte, the layout picture of release 1.3
+(``turn/layout.png``) and its clock, utilisation and worst-path excerpts (``turn/summary-5.txt``)
+are turn-5's and stand for make-signoff-2 too; they were not drawn or written again from this run.
+The part lines, verdicts, digests, stage comparison, untouched-path lines and the ECO's goals of
+this run are in ``make-signoff-2/summary.txt``.
+
 This run is the done condition of ECO 1: one command from a clean checkout rebuilds release 1.2
 unchanged and release 1.3 as turn-5, gives SIGNOFF PASS for both configurations and passes every
 script, in 3 h 30 min on this machine.

@@ -169,7 +169,7 @@ Open:
   a loss in the second pass's own reroute would be caught only by the final stage and sign-off.
 - The cause of DRT-1231 inside the router was not traced; the restart opens the named nets, at
   most five sessions a pass. A probe on final-10's databases (an OpenROAD session outside the
-  flow, not committed) read the three pins that stop the first pass (the SE pins of
+  flow, run at commit b9b6cea, not committed) read the three pins that stop the first pass (the SE pins of
   `g_lane[4].u_ebuf.storage[137]`, `g_lane[5].u_ebuf.storage[68]` and
   `u_deskew.slot_data[797]`): each keeps its net, its placement and its preferred access point
   from the routed database to the repaired one, so the stop does not come from a changed
