@@ -308,16 +308,11 @@ SIGNOFF_AFTER  ?= part-final
 
 $(addprefix part-,$(SIGNOFF_CHECKS)): $(SIGNOFF_AFTER)
 
-# Release 1.2 and ECO 1 side by side: once the release's final database stands, the
-# ECO's stages run beside the release's sign-off run, and each database's checks
-# follow in a slot of their own. The ECO's parts are listed in its makefile.
 signoff:
 	@scripts/parts.sh start $(SIGNOFF_DIR)
-	-@$(MAKE) --no-print-directory -k -j 2 PART_DIR=$(SIGNOFF_DIR) \
-	  part-four-state-reset part-turn-four-state-reset part-final part-turn-final \
-	  $(addprefix part-,$(SIGNOFF_CHECKS) $(filter-out turn-final,$(TURN_CHECKS)))
-	@scripts/parts.sh summary $(SIGNOFF_DIR) "make signoff" four-state-reset turn-four-state-reset final \
-	  $(SIGNOFF_CHECKS) $(TURN_CHECKS)
+	-@$(MAKE) --no-print-directory -k -j 1 PART_DIR=$(SIGNOFF_DIR) \
+	  part-four-state-reset part-final $(addprefix part-,$(SIGNOFF_CHECKS))
+	@scripts/parts.sh summary $(SIGNOFF_DIR) "make signoff" four-state-reset final $(SIGNOFF_CHECKS)
 
 signoff-checks:
 	@scripts/parts.sh start $(SIGNOFF_DIR)
@@ -392,9 +387,6 @@ engines:
 # Bench stimulus and expected results from the reference model
 model:
 	python3 model/gen_cases.py
-
-# ECO 1: turnaround register, on release 1.2
-include eco/turnaround/turn.mk
 
 # Proofs the bench cannot give
 include tests/proofs.mk

@@ -154,7 +154,8 @@
       "+test=reset_transfers",
       "+test=stopped_clock",
       "+test=requests",
-      "+test=regs_sweep"
+      "+test=regs_sweep",
+      "+test=turn"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2,6 +2,10 @@
 # turn.mk : ECO 1, turnaround register, on release 1.2
 # ============================================================================
 
+# Release 1.4 carries ECO 1 in its RTL, so the build and CI no longer include this
+# file. It runs at commit 090f681, where the Makefile includes it and its sign-off
+# configuration stands as signoff/rxeq_turn.toml.
+
 # The ECO builds in a folder of its own from release 1.2's final database.
 # Its sources are a copy of rtl/, tb/, model/ and tests/cases/ with the
 # patches of eco/turnaround applied; the released files stay as they are.

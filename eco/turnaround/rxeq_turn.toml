@@ -1,5 +1,7 @@
 # Chromite-RXEQ, ECO 1 (turnaround register) on release 1.2: sign-off configuration
 # The same limits as the release; the design file names the patched copy of the sources.
+# Release 1.4 carries ECO 1 in its RTL. This file runs at commit 090f681, where it
+# stands as signoff/rxeq_turn.toml.
 include = "signoff/rxeq.limits.toml"
 design = "eco/turnaround/design.json"
 # A flat block of about 70,000 cells and 18 macros: every tool gets three times its time-out
