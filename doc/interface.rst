@@ -162,11 +162,12 @@ Access                                         ``rp_ack`` rises at
 =============================================  ==============================================
 ID or REG_ST                                   the edge that samples ``rp_req``
 core address while the core is down            the edge that samples ``rp_req``
-core address                                   four or five edges later, macro accesses
-                                               while the sweep runs included
-core address after a reg reset alone           about five reg_clk cycles later than that,
-                                               while the core is admitted again
-                                               (specification, section 8)
+core address                                   three or four edges later, four only for some
+                                               capture macro reads; macro accesses while the
+                                               sweep runs included
+core address after a reg reset alone           up to four edges later than that, while the
+                                               core is admitted again (specification,
+                                               section 8)
 =============================================  ==============================================
 
 4.2 Register map
@@ -213,6 +214,9 @@ The following table states the outcome wherever two requests can meet on one add
 Case                                                       Outcome
 =========================================================  ==================================================
 capture request while a capture or evaluation is open      refused, REFUSED incremented, no start sent
+capture request after the last request is taken            sampled at L + 1 or earlier, refused; from L + 2,
+                                                           the edge at which STATUS busy falls, accepted
+                                                           (L as in the specification, section 7.4)
 two capture requests in consecutive cycles                 the first accepted, the second refused
 ``trn_cap_req`` and a CTRL write in the same core cycle    two requests: at most one accepted, the other
                                                            refused and counted; which one is free
@@ -220,12 +224,16 @@ capture request with no lane on                            refused and counted
 lane busy with an abandoned window at a new request        no start sent; the lane's request is kind 3
 register write to a settings row during an evaluation      the sweep may read the old or the new value;
                                                            the order is free
+register write to THRESH during an evaluation              each lane's kind uses the value held when its
+                                                           request is formed after its last pass; the
+                                                           order is free
 register read of a result row during an evaluation         returns the row before or after the sweep's
                                                            write; the order is free
 register access to a macro while the sweep uses it         takes the first core cycle in which the sweep
                                                            does not use the macro; the sweep never uses a
                                                            macro in two consecutive cycles
-register read of the capture slot being written            returns old or new data; the order is free
+register read of the capture slot being written            returns old data, new data or a mix of the two
+                                                           for the row being written; the order is free
 register read of TURN in the cycle in which TURN loads     returns the old or the new value, never a mix;
                                                            the order is free (section 4.3)
 ``creq_ready`` held low                                    requests wait in lane order; passes continue
