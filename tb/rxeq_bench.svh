@@ -2068,6 +2068,81 @@
     restart_lane_clock(blocker);
   endtask
 
+  // Eight key pieces of a lane's window in a slot, as find_window reads them
+  task automatic read_key_pieces(input int lane, input bit slot, output logic [32*KEY_PIECES-1:0] pieces);
+    logic [31:0] piece;
+    logic [15:0] addr;
+    for (int k = 0; k < KEY_PIECES; k++) begin
+      addr = ADDR_CAPTURE | 16'(lane << 9) | 16'(PIECE_HIGH[k] << 8) | 16'((64 * int'(slot) + PIECE_ROW[k]) << 1)
+             | 16'(PIECE_UPPER[k]);
+      reg_read(addr, piece);
+      pieces[32 * k +: 32] = piece;
+    end
+  endtask
+
+  task automatic expect_last_slot(input bit slot, input string when);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    checks++;
+    if (status[17] !== slot) begin
+      fail($sformatf("STATUS last slot %b %s, expected %b", status[17], when, slot));
+    end
+  endtask
+
+  // The slot of a start toggle that a stopped clock holds up (specification, sections 3.2
+  // and 9.2). Lanes 1 and 7 are on. Capture 0 writes slot 0. In capture 1 (slot 1) rx_clk7
+  // stops right after the start toggle changes at core edge R + 2, before lane 7's
+  // synchroniser takes it; lane 7 is abandoned at the timeout and stays busy. Capture 2
+  // (slot 0) starts lane 1 alone. When rx_clk7 returns, lane 7 writes capture 1's window,
+  // which must go to slot 1 and leave capture 0's window in slot 0.
+  task automatic late_window_slot();
+    logic [32*KEY_PIECES-1:0] slot0_before;
+    logic [32*KEY_PIECES-1:0] slot0_after;
+
+    switch_lanes_on(8'h82);
+    os_pause();
+    wait_core_cycles(4);
+    send_capture_request(1'b0);
+    finish_capture(8'h82, 8'h00, 0, 1'b0);
+    expect_last_slot(1'b0, "after the first capture");
+    read_key_pieces(7, 1'b0, slot0_before);
+
+    send_capture_request(1'b0);
+    @(posedge core_clk);
+    @(posedge core_clk);
+    #(EDGE_MARGIN_NS);
+    rx_clk_run[7] = 1'b0;
+    finish_capture(8'h82, 8'h80, 0, 1'b0);
+    expect_last_slot(1'b1, "after the capture that abandoned lane 7");
+
+    turn_busy_lanes = 8'h80;
+    send_capture_request(1'b0);
+    finish_capture(8'h82, 8'h80, 0, 1'b0);
+    expect_last_slot(1'b0, "after the capture with lane 7 busy");
+
+    restart_lane_clock(7);
+    expect_no_request(600, "after lane 7's late window");
+    turn_busy_lanes = 8'h00;
+    reg_expect(ADDR_STATUS, 32'h00010000, 32'h0, "STATUS busy after lane 7's late window");
+    read_key_pieces(7, 1'b0, slot0_after);
+    checks++;
+    if (slot0_after !== slot0_before) begin
+      fail($sformatf("lane 7's late window changed slot 0: key pieces %064h, before it %064h", slot0_after,
+                     slot0_before));
+    end
+    window_start[7] = -1;
+    find_window(7, 1'b1);
+    checks++;
+    if (window_start[7] < 0) begin
+      fail("lane 7's late window is not in slot 1");
+    end
+
+    switch_lanes_on(8'hFF);
+    os_pause();
+    wait_core_cycles(OS_SETTLE);
+    os_resume(8'hFF);
+  endtask
+
   task automatic run_stopped_clock();
     longint      edge_at_request;
     longint      writes_at_stop;
@@ -2075,7 +2150,8 @@
     logic [31:0] status;
     logic        slot_before;
 
-    setup_workload(110000.0);
+    setup_workload(130000.0);
+    late_window_slot();
 
     // rx_clk3 stops after about 30 of the 64 window writes
     send_capture_request(1'b0);
