@@ -1225,6 +1225,25 @@
     end
   end
 
+  // rp_rdata is 0 in every reg_clk cycle without rp_ack (interface, section 4.1). A reset
+  // acts at the first reg_clk edge that sees its synchroniser set, at the latest the second
+  // edge that samples reg_rst_n low; every cycle after that is judged, in every later reset
+  // and release too, in every run.
+  int reg_rdata_reset_edges = 0;
+  bit reg_rdata_judged      = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (reg_rdata_judged && rp_ack !== 1'b1 && rp_rdata !== 32'h0) begin
+      fail($sformatf("rp_rdata %08h in a reg_clk cycle with rp_ack %b", rp_rdata, rp_ack));
+    end
+    if (reg_rst_n === 1'b0 && reg_rdata_reset_edges < 2) begin
+      reg_rdata_reset_edges++;
+    end
+    if (reg_rdata_reset_edges >= 2) begin
+      reg_rdata_judged = 1'b1;
+    end
+  end
+
   function automatic logic [31:0] abandoned_request(input int lane);
     return {3'(lane), 2'd3, 5'd31, 22'd0};
   endfunction
@@ -1789,6 +1808,30 @@
     end
   endtask
 
+  // rp_rdata around a register port reset, judged by the rp_rdata monitor: a read of a core
+  // address cut by a reset that falls in each reg_clk cycle from the second to the seventh
+  // after the request is sampled, so that one falls in the cycle in which the acknowledge
+  // toggle returns; then a REG_ST read held high across the release.
+  task automatic sweep_reg_reset_answer();
+    logic [31:0] got;
+    for (int point = 0; point < 6; point++) begin
+      reg_reset_in_access(20.5 + point * 10.0, 1'b0, REG_RESET_NS);
+    end
+    @(posedge reg_clk);
+    reg_rst_n = 1'b0;
+    rp_req    = 1'b1;
+    rp_we     = 1'b0;
+    rp_addr   = ADDR_REG_ST;
+    rp_wdata  = 32'h0;
+    #(REG_RESET_NS);
+    reg_rst_n = 1'b1;
+    reg_read_at_once(ADDR_REG_ST, got);
+    checks++;
+    if (got[31:2] !== 30'd0 || got[1] !== 1'b0) begin
+      fail($sformatf("REG_ST read held across a register port reset returned %08h", got));
+    end
+  endtask
+
   // Core reset at each point of an access to a core address. The request is sampled at the
   // reg_clk edge 10 ns after the start: points 8 to 15 fall in each core cycle in which the
   // core takes and answers it, points 16 and 17 in the reg_clk cycles that points 0 to 7 miss.
@@ -1933,6 +1976,7 @@
     wait_core_cycles(600);
 
     sweep_reg_reset();
+    sweep_reg_reset_answer();
     sweep_core_reset_access();
     sweep_core_reset_capture();
     sweep_lane_reset_capture();
