@@ -349,29 +349,33 @@ scan_flush: $(LIB_DIR)/done
 test_scan_flush: $(LIB_DIR)/done
 	DB=$(DB) OUT=$(BUILD)/scan_flush_test LIB_DIR=$(LIB_DIR) THREADS=$(THREADS) scripts/test_scan_flush.sh
 
-# Four-state reset run under Icarus, outside the sign-off bench. Icarus 13 cannot
-# elaborate a variable index followed by a further select on a packed array, which the
-# engine and the deskew use, so Yosys writes those two modules as plain Verilog first.
-# The second run releases the core and lane resets after 0.3 ns and 2 ns and must fail.
+# Four-state reset run under Icarus, outside the sign-off bench: the resets at their minimum
+# lengths, then a capture of all lanes, its evaluation and reads of RESULT rows. Yosys reads
+# the whole RTL and writes it as plain Verilog with every if and case turned into
+# multiplexers, whose output is unknown when their select is, as a gate's is. Icarus alone
+# would take an unknown if condition as false and so hide a control register that follows
+# an unloaded one; it also cannot elaborate the engine's and the deskew's selects. The clock
+# gate wrapper and the macro and kit models stay as they are.
+# The second run releases the core and lane resets after 0.3 ns and 2 ns and must fail; it
+# stops after the idle part (+idle_only), since that part already shows the unknown outputs.
 XRESET_OUT    ?= build/xreset
-XRESET_YOSYS  := rtl/rxeq_engine.sv rtl/rxeq_deskew_select.sv rtl/rxeq_deskew.sv
 XRESET_MODELS := rtl/macros/fakeregfile_128x64.sv tests/engines/rxeq_kit_models.sv
 
 xreset:
 	@rm -rf $(XRESET_OUT)
 	@mkdir -p $(XRESET_OUT)
-	yosys -q -l $(XRESET_OUT)/yosys.log -p "read_verilog -sv -lib rtl/rxeq_icg.sv; \
-	  read_slang rtl/rxeq_pkg.sv $(XRESET_YOSYS) --top rxeq_engine --top rxeq_deskew; \
+	yosys -q -l $(XRESET_OUT)/yosys.log -p "read_verilog -sv -lib rtl/rxeq_icg.sv $(XRESET_MODELS); \
+	  read_slang $(filter-out rtl/rxeq_icg.sv,$(FILES)) --top rxeq_top; \
 	  proc; write_verilog -noattr $(XRESET_OUT)/rxeq_yosys.v"
 	iverilog -g2012 -Itb -s rxeq_xreset_tb -o $(XRESET_OUT)/xreset.vvp tb/rxeq_xreset_tb.sv \
-	  $(filter-out $(XRESET_YOSYS),$(FILES)) $(XRESET_OUT)/rxeq_yosys.v $(XRESET_MODELS) \
+	  $(XRESET_OUT)/rxeq_yosys.v rtl/rxeq_icg.sv $(XRESET_MODELS) \
 	  > $(XRESET_OUT)/iverilog.log 2>&1 || { cat $(XRESET_OUT)/iverilog.log; exit 1; }
 	@status=0; timeout 300 vvp -n $(XRESET_OUT)/xreset.vvp > $(XRESET_OUT)/run.log 2>&1 || status=$$?; \
 	  cat $(XRESET_OUT)/run.log; \
 	  if [ $$status -ne 0 ] || [ "$$(grep -v 'finish called' $(XRESET_OUT)/run.log | tail -n 1)" != "XRESET PASS" ]; then \
 	    echo "xreset: FAIL, exit status $$status, see $(XRESET_OUT)/run.log"; exit 1; \
 	  fi
-	@status=0; timeout 300 vvp -n $(XRESET_OUT)/xreset.vvp +core_release_ns=0.3 +rx_release_ns=2 \
+	@status=0; timeout 300 vvp -n $(XRESET_OUT)/xreset.vvp +core_release_ns=0.3 +rx_release_ns=2 +idle_only \
 	    > $(XRESET_OUT)/early.log 2>&1 || status=$$?; \
 	  if [ $$status -ne 1 ] || ! grep -q '^control .* unknown in .* FAIL$$' $(XRESET_OUT)/early.log; then \
 	    echo "xreset: FAIL, the early-release run did not fail on an unknown output (exit status $$status)"; \

@@ -16,11 +16,21 @@ module rxeq_xreset_tb;
   localparam real SCAN_PERIOD_NS  = 10.0;
   localparam real RUN_AFTER_NS    = 500.0;
 
+  // Capture and evaluation after the idle part: 8 lanes of 7 passes of 256 cycles at four
+  // engines (specification, section 7.4) take about 14,400 core cycles (12.8 us)
+  localparam real EVAL_LIMIT_NS   = 30000.0;
+  localparam int  REG_ACK_LIMIT   = 40;
+  localparam int  SETTING_ROWS    = 56;
+  localparam logic [15:0] ADDR_STATUS   = 16'h0011;
+  localparam logic [15:0] ADDR_SETTINGS = 16'h1000;
+  localparam logic [15:0] ADDR_RESULT   = 16'h1100;
+
   // --------------------------------------------------------------------------
   // Ports of the design
   // --------------------------------------------------------------------------
   // Resets start unknown and fall at time 0, so that the reset synchronisers see an edge.
-  // creq_ready stays low, so creq_valid keeps its value only through its own reset.
+  // creq_ready stays low until the capture request, so until then creq_valid keeps its value
+  // only through its own reset.
   logic              core_clk = 1'b0;
   logic              core_rst_n;
   logic              trn_cap_req = 1'b0;
@@ -99,10 +109,41 @@ module rxeq_xreset_tb;
   end
 
   // --------------------------------------------------------------------------
+  // PIPE traffic
+  // --------------------------------------------------------------------------
+  // Each lane receives data blocks of pseudo-random symbols and samples, with pipe_valid low
+  // for one cycle in every eight blocks (specification, section 2.1), so that the lanes lock
+  // and their capture words are valid. No ordered set is sent, so the deskew never aligns
+  // and os_valid must stay 0. Lane i starts 7i cycles into the 65-cycle period.
+  localparam int PIPE_PERIOD = 65;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_pipe
+    int     position = 7 * lane;
+    integer seed     = 1000 + lane;
+
+    always @(posedge rx_clk[lane]) begin
+      if (position == 0) begin
+        pipe_valid[lane] <= 1'b0;
+        pipe_sblk[lane]  <= 1'b0;
+        pipe_sync[lane]  <= 2'b00;
+      end else begin
+        pipe_valid[lane] <= 1'b1;
+        pipe_sblk[lane]  <= ((position - 1) % 8 == 0);
+        pipe_sync[lane]  <= ((position - 1) % 8 == 0) ? 2'b10 : 2'b00;
+      end
+      pipe_data[lane] <= 16'($random(seed));
+      pipe_adc[lane]  <= {$random(seed), $random(seed), $random(seed)};
+      position        <= (position + 1) % PIPE_PERIOD;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
   // +core_release_ns, +reg_release_ns and +rx_release_ns move a release; the defaults lie
   // just past the minimum lengths. Lane i is released 0.29 ns after lane i - 1.
+  // +idle_only ends the run after the idle part, without the capture and evaluation
+  bit  idle_only       = 1'b0;
   real core_release_ns = CORE_MINIMUM_NS + 0.7;
   real reg_release_ns  = REG_MINIMUM_NS + 1.3;
   real rx_release_ns   = RX_MINIMUM_NS + 0.4;
@@ -112,6 +153,10 @@ module rxeq_xreset_tb;
     core_rst_n = 1'b0;
     reg_rst_n  = 1'b0;
     rx_rst_n   = '0;
+    idle_only = $test$plusargs("idle_only");
+    if (idle_only) begin
+      $display("idle part only, by plusarg");
+    end
     if ($value$plusargs("core_release_ns=%f", core_release_ns)) begin
       $display("core_rst_n released at %0.3f ns by plusarg", core_release_ns);
     end
@@ -166,8 +211,9 @@ module rxeq_xreset_tb;
   //   creq_data             payload of creq_valid
   //   os_last, os_lane,     qualifiers and payload of an os_valid beat
   //   os_nsym, os_data
-  // The idle run raises neither valid, so it judges the data outputs in no sample; their
-  // unknown samples while the valid is low are counted and printed.
+  // The idle part raises neither valid; the capture and evaluation after it raise
+  // creq_valid, so creq_data is judged in those samples. Unknown data samples while the
+  // valid is low are counted and printed.
   // Core_clk ports are judged from the core's minimum reset length on, reg_clk ports from the
   // register reset's, both while the reset is still held and after its release.
   localparam int PORT_COUNT = 10;
@@ -191,6 +237,7 @@ module rxeq_xreset_tb;
   bit  core_judged     = 1'b0;
   bit  reg_judged      = 1'b0;
   bit  reached_end     = 1'b0;
+  bit  cap_requested   = 1'b0;
   int  os_valid_high   = 0;
   int  creq_valid_high = 0;
 
@@ -236,7 +283,7 @@ module rxeq_xreset_tb;
       if (os_valid === 1'b1) begin
         os_valid_high++;
       end
-      if (creq_valid === 1'b1) begin
+      if (creq_valid === 1'b1 && !cap_requested) begin
         creq_valid_high++;
       end
     end
@@ -248,6 +295,96 @@ module rxeq_xreset_tb;
       sample(P_RP_RDATA, $isunknown(rp_rdata), 1'b1);
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Register port, capture and evaluation
+  // --------------------------------------------------------------------------
+  int requests_taken = 0;
+  int request_lane_errors = 0;
+  int reg_timeouts = 0;
+  int result_reads = 0;
+
+  // Requests leave in ascending lane order, one a lane (interface, section 3)
+  always @(posedge core_clk) begin
+    if (creq_valid === 1'b1 && creq_ready === 1'b1) begin
+      if (creq_data[31:29] !== 3'(requests_taken)) begin
+        request_lane_errors++;
+      end
+      requests_taken++;
+    end
+  end
+
+  // The request is raised after an edge and held until rp_ack is seen at an edge
+  task automatic reg_access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    @(posedge reg_clk);
+    rp_req   <= 1'b1;
+    rp_we    <= we;
+    rp_addr  <= addr;
+    rp_wdata <= wdata;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (rp_ack !== 1'b1 && waited < REG_ACK_LIMIT);
+    rdata = rp_rdata;
+    rp_req <= 1'b0;
+    if (rp_ack !== 1'b1) begin
+      reg_timeouts++;
+      $display("no rp_ack within %0d reg_clk cycles for address %04h at %0.3f ns", REG_ACK_LIMIT, addr, $realtime);
+    end
+  endtask
+
+  // Settings of defined values (specification, section 2.3)
+  function automatic logic [31:0] setting_row(input int row);
+    int s;
+    s = row / 2;
+    if (row % 2 == 0) begin
+      return {8'(s % 3), 8'(s % 5 - 2), 8'(s - 14), 8'(40 - s)};
+    end
+    return {10'(3 * s - 40), 4'(s % 11), 6'(s), 6'(40 - s), 6'(s % 7)};
+  endfunction
+
+  task automatic read_result(input int lane, input int setting);
+    logic [31:0] got;
+    reg_access(1'b0, ADDR_RESULT + 16'(32 * lane + setting), 32'h0, got);
+    result_reads++;
+  endtask
+
+  // Settings written, then one capture of all lanes with creq_ready high. Lane 0's result
+  // rows are read while the sweep evaluates the other lanes, every lane's first and last
+  // row after the evaluation.
+  task automatic capture_and_evaluate();
+    logic [31:0] unused;
+    real         deadline;
+    for (int row = 0; row < SETTING_ROWS; row++) begin
+      reg_access(1'b1, ADDR_SETTINGS + 16'(row), setting_row(row), unused);
+    end
+    @(negedge core_clk);
+    cap_requested = 1'b1;
+    creq_ready    = 1'b1;
+    trn_cap_req   = 1'b1;
+    @(negedge core_clk);
+    trn_cap_req   = 1'b0;
+    $display("capture of all lanes requested at %0.3f ns", $realtime);
+    deadline = $realtime + EVAL_LIMIT_NS;
+    while (requests_taken < 1 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    for (int setting = 0; setting < 28 && requests_taken < 8; setting++) begin
+      read_result(0, setting);
+    end
+    while (requests_taken < 8 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    $display("%0d requests taken by %0.3f ns", requests_taken, $realtime);
+    for (int lane = 0; lane < 8; lane++) begin
+      read_result(lane, 0);
+      read_result(lane, 27);
+    end
+    reg_access(1'b0, ADDR_STATUS, 32'h0, unused);
+  endtask
 
   // --------------------------------------------------------------------------
   // Run and verdict
@@ -290,6 +427,9 @@ module rxeq_xreset_tb;
       end
     join
     #(end_ns - $realtime);
+    if (!idle_only) begin
+      capture_and_evaluate();
+    end
     reached_end = 1'b1;
 
     report_control(P_CREQ_VALID, "creq_valid", 1,   "core_clk");
@@ -303,14 +443,30 @@ module rxeq_xreset_tb;
     report_data(P_OS_NSYM,       "os_nsym",    5,   "os_valid");
     report_data(P_OS_DATA,       "os_data",    128, "os_valid");
 
-    // Idle inputs carry no ordered set and start no capture, so neither valid may rise
+    // The lanes carry no ordered set, so os_valid may not rise; creq_valid may not rise before
+    // the capture request
     if (os_valid_high > 0) begin
-      $display("os_valid high in %0d samples with no PIPE data  FAIL", os_valid_high);
+      $display("os_valid high in %0d samples with no ordered set on the lanes  FAIL", os_valid_high);
       failures++;
     end
     if (creq_valid_high > 0) begin
-      $display("creq_valid high in %0d samples with no capture request  FAIL", creq_valid_high);
+      $display("creq_valid high in %0d samples before the capture request  FAIL", creq_valid_high);
       failures++;
+    end
+    if (idle_only) begin
+      $display("no capture in this run");
+    end else if (requests_taken != 8 || request_lane_errors > 0) begin
+      $display("%0d coefficient requests taken, %0d out of lane order; expected 8 in lane order  FAIL",
+               requests_taken, request_lane_errors);
+      failures++;
+    end else begin
+      $display("8 coefficient requests taken in lane order");
+    end
+    if (reg_timeouts > 0) begin
+      $display("%0d register accesses without rp_ack  FAIL", reg_timeouts);
+      failures++;
+    end else if (!idle_only) begin
+      $display("%0d settings writes and %0d RESULT reads acknowledged", SETTING_ROWS, result_reads);
     end
 
     $display("run ended at %0.3f ns; core_clk ports judged from %0.1f ns, reg_clk ports from %0.1f ns",
