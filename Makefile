@@ -202,6 +202,8 @@ metrics:
 # database when the file is missing or older, since the extraction does not
 # annotate the timer by itself. The kit has one RC corner, so one file serves
 # SS and FF. A failing corner fails the target after both corners have run.
+# clock_report_shift measures scan_clk in shift mode at both corners.
+SHIFT_SDC   := constraints/rxeq_shift.sdc
 STAGE       ?= cts
 PARASITICS  ?= placement
 REPORT_SPEF  = $(BUILD)/reports/$(STAGE).spef
@@ -221,6 +223,22 @@ clock_report gray_report: $(LIB_DIR)/done
 	done; \
 	exit $$status
 
+# scan_clk in shift mode, on the database and SPEF of STAGE as the clock report reads them
+.PHONY: clock_report_shift
+clock_report_shift: $(LIB_DIR)/done
+	@if [ "$(PARASITICS)" = extracted ] && \
+	    { [ ! -f $(REPORT_SPEF) ] || [ $(BUILD)/$(STAGE).odb -nt $(REPORT_SPEF) ]; }; then \
+	  echo "$@: $(REPORT_SPEF) is missing or older than the database; run clock_report first"; \
+	  exit 1; \
+	fi
+	@status=0; \
+	for corner in SS FF; do \
+	  DB=$(BUILD)/$(STAGE).odb CORNER=$$corner PARASITICS=$(PARASITICS) SPEF=$(REPORT_SPEF) \
+	    MODE=shift SDC_FILE=$(SHIFT_SDC) \
+	    $(OPENROAD) -log $(LOG_DIR)/clock_report_shift_$(STAGE)_$$corner.log scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
 # Failure tests of both reports, on the database of STAGE and the SPEF that the
 # reports extracted from it
 .PHONY: test_clock_report test_gray_report
@@ -229,7 +247,7 @@ test_clock_report test_gray_report: $(LIB_DIR)/done
 	  echo "$@: $(REPORT_SPEF) is missing or older than the database; run the report with PARASITICS=extracted"; \
 	  exit 1; \
 	fi
-	THREADS=$(THREADS) scripts/$@.sh $(BUILD)/$(STAGE).odb $(REPORT_SPEF)
+	THREADS=$(THREADS) SHIFT_SDC=$(SHIFT_SDC) scripts/$@.sh $(BUILD)/$(STAGE).odb $(REPORT_SPEF)
 
 clean:
 	rm -rf $(BUILD)
@@ -241,7 +259,7 @@ SIGNOFF_OUT ?= build/signoff
 
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-floorplan-test four-state-reset check-floorplan
 .PHONY: signoff signoff-checks signoff-run signoff-clock-report signoff-gray-report engines model xreset
-.PHONY: signoff-clock-report-test signoff-gray-report-test
+.PHONY: signoff-clock-report-test signoff-gray-report-test signoff-clock-report-shift
 
 # Parts of ci and signoff: part-TARGET makes TARGET with its own log and exit status
 PART_DIR ?= $(LOG_DIR)/parts
@@ -302,8 +320,8 @@ SIGNOFF_JOBS   ?= 8
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RUN    := $(SIGNOFF_OUT)/rxeq
 SIGNOFF_DIR    := $(LOG_DIR)/signoff
-SIGNOFF_CHECKS := signoff-run signoff-clock-report signoff-gray-report signoff-clock-report-test \
-                  signoff-gray-report-test metrics scan_flush test_scan_flush
+SIGNOFF_CHECKS := signoff-run signoff-clock-report signoff-clock-report-shift signoff-gray-report \
+                  signoff-clock-report-test signoff-gray-report-test metrics scan_flush test_scan_flush
 SIGNOFF_AFTER  ?= part-final
 
 $(addprefix part-,$(SIGNOFF_CHECKS)): $(SIGNOFF_AFTER)
@@ -329,6 +347,12 @@ signoff-run:
 
 signoff-clock-report:
 	$(MAKE) --no-print-directory clock_report STAGE=final PARASITICS=extracted
+
+# scan_clk reads the SPEF that the clock report extracted, so it follows that report
+signoff-clock-report-shift:
+	$(MAKE) --no-print-directory clock_report_shift STAGE=final PARASITICS=extracted
+
+part-signoff-clock-report-shift: part-signoff-clock-report
 
 signoff-gray-report:
 	$(MAKE) --no-print-directory gray_report STAGE=final PARASITICS=extracted

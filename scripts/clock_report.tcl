@@ -6,7 +6,11 @@
 # after the tree, CORNER SS or FF, FLOW_DIR, LIB_DIR and SDC_FILE as for the
 # flow, PARASITICS placement (default) or extracted with SPEF the extracted
 # file. INSERTION_MAX_PS and SKEW_MAX_PS replace the specification's limits.
-# Ends with "CLOCK REPORT <corner> PASS" or "CLOCK REPORT <corner> FAIL".
+# MODE func (default) measures the ten functional clocks with SDC_FILE the
+# functional constraints, and ends with "CLOCK REPORT <corner> PASS" or
+# "CLOCK REPORT <corner> FAIL". MODE shift measures scan_clk, which every clock
+# root selects in shift mode, with SDC_FILE the shift mode's constraints, and
+# ends with "CLOCK REPORT <corner> shift PASS" or "... shift FAIL".
 
 source [file join [file dirname [info script]] report_common.tcl]
 
@@ -14,7 +18,31 @@ source [file join [file dirname [info script]] report_common.tcl]
 set insertion_max [limit_ps INSERTION_MAX_PS 350]
 set skew_max      [limit_ps SKEW_MAX_PS 80]
 
-set domains {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 rx_clk4 rx_clk5 rx_clk6 rx_clk7 reg_clk}
+# The specification, section 11.2, sets both limits for every domain, and
+# scan_clk is the one clock of shift mode
+set report_mode func
+if {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
+  set report_mode $::env(MODE)
+}
+switch -- $report_mode {
+  func {
+    set domains {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 rx_clk4 rx_clk5 rx_clk6 rx_clk7 reg_clk}
+    set verdict_tag $report_corner
+  }
+  shift {
+    set domains {scan_clk}
+    set verdict_tag "$report_corner shift"
+    # The shift constraints hold scan_en at 1, and OpenSTA passes no rising
+    # edge through a clock gate whose SE is held at 1, which left 8,466 of the
+    # 15,635 flops without an arrival on the tree stage of run final-11. The
+    # gates' clock arcs do not depend on SE, so the case analysis is taken off
+    # for this measure alone.
+    unset_case_analysis [get_ports scan_en]
+  }
+  default {
+    error "clock report: MODE is func or shift, not $report_mode"
+  }
+}
 set failures 0
 
 # Clock nets without wires
@@ -117,10 +145,11 @@ puts "limits: insertion at most $insertion_max ps, skew at most $skew_max ps"
 puts "insertion, mean, earliest and skew: late arrivals of the rising edge with the SDC's derates,\
 from the clock port and its driver, over flop and macro clock pins"
 puts "mean arrival: midway between early and late arrival, over flop clock pins"
+puts "mode $report_mode, constraints $::env(SDC_FILE)"
 puts "database $::env(DB), parasitics $parasitics_source"
 if {$failures == 0} {
-  puts "CLOCK REPORT $report_corner PASS"
+  puts "CLOCK REPORT $verdict_tag PASS"
 } else {
-  puts "CLOCK REPORT $report_corner FAIL ($failures failures)"
+  puts "CLOCK REPORT $verdict_tag FAIL ($failures failures)"
   exit 1
 }
