@@ -320,8 +320,9 @@ SIGNOFF_JOBS   ?= 8
 SIGNOFF_FLAGS  ?=
 SIGNOFF_RUN    := $(SIGNOFF_OUT)/rxeq
 SIGNOFF_DIR    := $(LOG_DIR)/signoff
-SIGNOFF_CHECKS := signoff-run signoff-clock-report signoff-clock-report-shift signoff-gray-report \
-                  signoff-clock-report-test signoff-gray-report-test metrics scan_flush test_scan_flush
+SIGNOFF_CHECKS := check-utilisation signoff-run signoff-clock-report signoff-clock-report-shift \
+                  signoff-gray-report signoff-clock-report-test signoff-gray-report-test metrics scan_flush \
+                  test_scan_flush
 SIGNOFF_AFTER  ?= part-final
 
 $(addprefix part-,$(SIGNOFF_CHECKS)): $(SIGNOFF_AFTER)
@@ -347,6 +348,11 @@ signoff-run:
 
 signoff-clock-report:
 	$(MAKE) --no-print-directory clock_report STAGE=final PARASITICS=extracted
+
+# Utilisation at the floorplan against the specification's 53%, from the floorplan report
+.PHONY: check-utilisation
+check-utilisation:
+	scripts/check_utilisation.sh $(BUILD)/reports/floorplan.txt
 
 # scan_clk reads the SPEF that the clock report extracted, so it follows that report
 signoff-clock-report-shift:

@@ -64,8 +64,14 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, d
 if {$core_height / $core_width > $aspect_max || $core_height < $core_width} {
   error "floorplan: height to width [expr {$core_height / $core_width}] is outside 1 to $aspect_max"
 }
+# The outline is the locked one, so a design that has grown since the outline was
+# fixed can fill more than the specification's 53%. The floorplan then goes on in the
+# locked outline, and the miss stands in the report, where the sign-off part
+# check-utilisation fails on it.
+set utilisation_state met
 if {$floorplan_utilisation > $utilisation} {
-  error [format "floorplan: cells and macros fill %.1f%% of the core, above %.0f%%" \
+  set utilisation_state MISSED
+  puts [format "floorplan: MISSED: cells and macros fill %.1f%% of the core, above %.0f%%" \
     [expr {100 * $floorplan_utilisation}] [expr {100 * $utilisation}]]
 }
 
@@ -288,6 +294,7 @@ puts $report [format "die             %.3f x %.3f um" $die_width $die_height]
 puts $report [format "cell area       %.1f um2 (flops at scan size)" $cell_area]
 puts $report [format "macro area      %.1f um2" $macro_area]
 puts $report [format "utilisation     %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "limit           %.3f %s" $utilisation $utilisation_state]
 puts $report [format "lane slice      %.3f um" $slice]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
