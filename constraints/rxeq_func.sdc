@@ -129,7 +129,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # Gray pointers
 # The first stages of the elastic buffers' pointer synchronisers: 8 lanes, 2 pointers, 5 bits.
 # The count fails loudly if synthesis renamed the registers or the buffer changed.
-set gray_first_stages [registers_only [get_cells -hierarchical g_lane*.u_ebuf.*.stage1*]]
+set gray_first_stages [registers_only [get_cells -hierarchical {g_lane*.u_ebuf.u_wr_gray_sync.stage1* g_lane*.u_ebuf.u_rd_gray_sync.stage1*}]]
 if {[llength $gray_first_stages] != 80} {
   error "rxeq_func.sdc: found [llength $gray_first_stages] Gray pointer first stages, expected 80; synthesis must keep register names"
 }
