@@ -64,9 +64,18 @@ global_placement -timing_driven -routability_driven -density $place_density \
 # Port buffers at their pins
 # Each buffer moves to the row nearest its pin inside the core; the placement
 # stage legalises it there.
+# The list holds every buffer of the port buffers' kinds on a port net, and the
+# timing-driven placement can remove one that synthesis put on a port that
+# buffer_ports skips (run make-signoff-3 at c496dc8 stopped here on a missing
+# instance), so a buffer that is gone is named and left out. The sign-off
+# electrical check still holds every switching port to a buffer.
 set core [$block getCoreArea]
 dict for {name bterm} $port_buffers {
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "gplace: buffer $name on port [$bterm getName] was removed by the placement's repair"
+    continue
+  }
   set pin  [[lindex [$bterm getBPins] 0] getBBox]
   set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
