@@ -46,11 +46,16 @@ if ! grep -q '^rx_clk0 .* PASS$' "$work/weak_leaf.log"; then
   status=1
 fi
 
-# Shift mode: scan_clk on every clock root. The limits are raised to 50 ps above
-# the good database's own figures, so that the good database passes and the weak
-# lane 3 leaf, whose flops become the latest of all, fails.
+# Shift mode: scan_clk on every clock root, core_clk's sinks the latest. The
+# limits are raised to 10 ps above the good database's own figures, so that the
+# good database passes and a slow buffer ahead of core_clk's mux fails them.
 : "${SHIFT_SDC:?SHIFT_SDC names the shift mode constraints}"
-env DB="$db" SPEF="$spef" MODE=shift SDC_FILE="$SHIFT_SDC" CORNER=SS \
+DB=$db BAD_DB=$work/bad_scan.odb $openroad tests/cases/bad_scan_clock.tcl > "$work/make_scan.log" 2>&1 || {
+  tail -5 "$work/make_scan.log"
+  exit 1
+}
+grep "^bad_scan_clock:" "$work/make_scan.log"
+env DB="$db" SPEF="$spef" MODE=shift SDC_FILE="$SHIFT_SDC" \
   $openroad scripts/clock_report.tcl > "$work/shift_good_spec.log" 2>&1 || true
 figures=$(awk '$1 == "scan_clk" && $2 == "SS" {print $5, $11}' "$work/shift_good_spec.log")
 if [ -z "$figures" ]; then
@@ -59,8 +64,8 @@ if [ -z "$figures" ]; then
   exit 1
 fi
 read -r insertion skew <<< "$figures"
-shift_insertion=$(awk -v v="$insertion" 'BEGIN {printf "%.1f", v + 50}')
-shift_skew=$(awk -v v="$skew" 'BEGIN {printf "%.1f", v + 50}')
+shift_insertion=$(awk -v v="$insertion" 'BEGIN {printf "%.1f", v + 10}')
+shift_skew=$(awk -v v="$skew" 'BEGIN {printf "%.1f", v + 10}')
 echo "test_clock_report: shift: good database scan_clk insertion $insertion ps, skew $skew ps at SS;" \
   "limits raised to $shift_insertion and $shift_skew ps"
 if ! env DB="$db" SPEF="$spef" MODE=shift SDC_FILE="$SHIFT_SDC" INSERTION_MAX_PS=$shift_insertion \
@@ -70,16 +75,16 @@ if ! env DB="$db" SPEF="$spef" MODE=shift SDC_FILE="$SHIFT_SDC" INSERTION_MAX_PS
   tail -5 "$work/shift_good.log"
   status=1
 fi
-if env DB="$work/bad.odb" SPEF="$spef" MODE=shift SDC_FILE="$SHIFT_SDC" INSERTION_MAX_PS=$shift_insertion \
-     SKEW_MAX_PS=$shift_skew $openroad scripts/clock_report.tcl > "$work/shift_weak.log" 2>&1 ||
-   ! grep -q '^scan_clk .* FAIL$' "$work/shift_weak.log" ||
-   ! grep -q '^CLOCK REPORT SS shift FAIL' "$work/shift_weak.log"; then
-  echo "test_clock_report: shift: the weak leaf did not fail scan_clk"
-  tail -5 "$work/shift_weak.log"
+if env DB="$work/bad_scan.odb" SPEF="$spef" MODE=shift SDC_FILE="$SHIFT_SDC" INSERTION_MAX_PS=$shift_insertion \
+     SKEW_MAX_PS=$shift_skew $openroad scripts/clock_report.tcl > "$work/shift_slow.log" 2>&1 ||
+   ! grep -q '^scan_clk .* FAIL$' "$work/shift_slow.log" ||
+   ! grep -q '^CLOCK REPORT SS shift FAIL' "$work/shift_slow.log"; then
+  echo "test_clock_report: shift: the slow scan_clk buffer did not fail scan_clk"
+  tail -5 "$work/shift_slow.log"
   status=1
 else
   echo "test_clock_report: shift: failed as expected:"
-  grep '^scan_clk' "$work/shift_weak.log"
+  grep '^scan_clk' "$work/shift_slow.log"
 fi
 
 # A SPEF without nets: the trees have no wires
@@ -99,4 +104,4 @@ if [ $status -ne 0 ]; then
   echo "test_clock_report: FAIL"
   exit 1
 fi
-echo "test_clock_report: PASS (a weak leaf in both modes, a SPEF without nets and a missing SPEF were reported)"
+echo "test_clock_report: PASS (a weak leaf, a slow scan_clk buffer, a SPEF without nets and a missing SPEF were reported)"
