@@ -48,7 +48,13 @@ def late_skp_block(end, lane):
 
 
 def eieos_block():
+    """The EIEOS of 8.0 GT/s: 00h and FFh alternate."""
     return model.SYNC_ORDERED_SET, [0x00, 0xFF] * 8
+
+
+def eieos16_block():
+    """The EIEOS of 16.0 GT/s: two 00h and two FFh alternate, so its first beat is 0000h."""
+    return model.SYNC_ORDERED_SET, [0x00, 0x00, 0xFF, 0xFF] * 4
 
 
 def ts1_fields_of_lane(lane):
@@ -260,6 +266,16 @@ def deskew_blocks(lane):
     return blocks
 
 
+# One SKP and one 16.0 GT/s EIEOS a period, four and twelve blocks apart; the rest are TS1s
+# with their own sequence numbers and data blocks, so that every lost ordered set shows
+def search_blocks(lane, rng):
+    blocks = [skp_block(16, lane), ts1_block(lane, 1), ts1_block(lane, 2), data_block(rng)]
+    blocks += [eieos16_block()] + [ts1_block(lane, 3 + k) for k in range(4)]
+    blocks += [data_block(rng), ts1_block(lane, 7), ts1_block(lane, 8), data_block(rng)]
+    blocks += [ts1_block(lane, 9), ts1_block(lane, 10), data_block(rng)]
+    return blocks
+
+
 def normal_lane(lane, seed, taps, noise, blocks_of=workload_blocks):
     rng = random.Random(seed)
     blocks = blocks_of(lane, rng)
@@ -327,6 +343,15 @@ def case_deskew(seed):
                 rx_fs=[999700 + 5 * lane for lane in range(8)], rate=1)
 
 
+# Loaded by the deskew run after the deskew case, on the deskew case's clocks and skew
+def case_search(seed):
+    lanes = [normal_lane(lane, seed + lane, LANE_TAPS[lane], LANE_NOISE[lane], blocks_of=search_blocks)[0]
+             for lane in range(8)]
+    return dict(lanes=lanes, settings=make_settings(EVALUATION_TAPS), lane_on=0xFF, flags=FLAG_CHECK_OS,
+                delay=[0, 2, 1, 5, 0, 3, 7, 4], phase_ps=[0, 100, 200, 0, 300, 150, 500, 50],
+                rx_fs=[999700 + 5 * lane for lane in range(8)], rate=1)
+
+
 def case_engines(seed):
     lanes = [normal_lane(lane, seed + 13 * lane, LANE_TAPS[lane], LANE_NOISE[lane])[0] for lane in range(8)]
     return dict(lanes=lanes, settings=make_settings(CLOSED_TAPS + SPARE_TAPS), lane_on=0xFF,
@@ -341,6 +366,7 @@ CASES = {
     "rate8": (case_rate8, 303),
     "deskew": (case_deskew, 404),
     "engines": (case_engines, 505),
+    "search": (case_search, 606),
 }
 
 

@@ -150,7 +150,8 @@ def ordered_sets(beats):
 
 
 def is_alignment_start(symbols):
-    return symbols[0] == SYMBOL_SKP or (symbols[0] == SYMBOL_EIEOS and symbols[1] == 0xFF)
+    """A SKP, or an EIEOS of either rate: 00h FFh at 8.0 GT/s, 00h 00h FFh FFh at 16.0 GT/s."""
+    return symbols[0] == SYMBOL_SKP or (symbols[0] == SYMBOL_EIEOS and symbols[1] in (0xFF, SYMBOL_EIEOS))
 
 
 def os_beats(symbols):
@@ -329,6 +330,12 @@ def selfcheck():
     # TS1: preset 7, use_preset, ec 2, pre 5, cursor 40, post 9
     symbols = [SYMBOL_TS1, 0, 0, 0, 0, 0, (1 << 7) | (7 << 3) | 2, 5, 40, 9] + [0x4A] * 6
     expect("ts1 fields", ts1_fields(symbols), (9 << 19) | (40 << 13) | (5 << 7) | (1 << 6) | (7 << 2) | 2)
+
+    # Alignment starts: SKP, and the EIEOS of 8.0 GT/s and of 16.0 GT/s; a TS1 is none
+    expect("start skp", is_alignment_start([SYMBOL_SKP] * 16), True)
+    expect("start eieos 8 GT/s", is_alignment_start([0x00, 0xFF] * 8), True)
+    expect("start eieos 16 GT/s", is_alignment_start([0x00, 0x00, 0xFF, 0xFF] * 4), True)
+    expect("start ts1", is_alignment_start([SYMBOL_TS1] + [0] * 15), False)
 
     # SKP lengths and packing: 8 symbols one beat, 24 symbols two beats
     skp8 = [SYMBOL_SKP] * 4 + [SYMBOL_SKP_END, 1, 2, 3]

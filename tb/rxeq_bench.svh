@@ -702,6 +702,9 @@
   longint os_set_cycle [64] = '{default: 0};
   int     os_beats_seen = 0;
   bit     os_midstream = 1'b0;
+  int     os_want_set  = -1;
+  int     os_first_beat [8] = '{default: -1};
+  logic [133:0] os_first_data [8];
 
   // Ordered sets of the period before an entry's set, counting those cut short; for a set
   // after sets cut short, the count stops at the first of them, where alignment may have been
@@ -759,18 +762,41 @@
       os_pointer[lane] = found;
     end
     if (!os_started[lane]) begin
+      // Starts whose first beats are equal (a 24-symbol SKP and a late SKP) are told apart by
+      // the second beat; the first beat is kept until then
+      if (os_first_beat[lane] < 0 && !beat[133]) begin
+        os_first_beat[lane] = 0;
+        os_first_data[lane] = beat;
+        os_open_lane = lane;
+        return;
+      end
       found = -1;
       for (int k = 0; k < os_count[lane]; k++) begin
-        if (found < 0 && os_mem[lane * OS_BEATS_MAX + k][135] && os_mem[lane * OS_BEATS_MAX + k][133:0] == beat) begin
+        if (os_first_beat[lane] < 0) begin
+          if (found < 0 && os_mem[lane * OS_BEATS_MAX + k][135] && os_mem[lane * OS_BEATS_MAX + k][133:0] == beat) begin
+            found = k;
+          end
+        end else if (found < 0 && k + 1 < os_count[lane] && os_mem[lane * OS_BEATS_MAX + k][135]
+                     && os_mem[lane * OS_BEATS_MAX + k][133:0] == os_first_data[lane]
+                     && os_mem[lane * OS_BEATS_MAX + k + 1][133:0] == beat) begin
           found = k;
         end
       end
+      if (os_first_beat[lane] >= 0 && found >= 0) begin
+        checks++;
+        found++;
+      end
+      os_first_beat[lane] = -1;
       if (found < 0) begin
         fail($sformatf("first os_ beat of lane %0d is no alignment start of its stream, nor the set after one cut short: last %0d nsym %0d data %032h",
                        lane, beat[133], beat[132:128], beat[127:0]));
         return;
       end
-      ordinal = os_set_ordinal(lane, found);
+      ordinal = os_set_ordinal(lane, found - int'(!os_mem[lane * OS_BEATS_MAX + found][134]));
+      if (os_want_set >= 0 && ordinal != os_want_set) begin
+        fail($sformatf("lane %0d starts at ordered set %0d of the period, expected set %0d, the first start common to all lanes",
+                       lane, ordinal, os_want_set));
+      end
       if (os_start_set < 0) begin
         os_start_set = ordinal;
       end else if (ordinal != os_start_set) begin
@@ -1240,12 +1266,58 @@
       os_started[lane]     = 1'b0;
       os_sets[lane]        = 0;
       os_stream_sets[lane] = 0;
+      os_first_beat[lane]  = -1;
     end
     os_open_lane = -1;
     os_start_set = -1;
+    os_want_set  = -1;
     os_midstream = 1'b1;
     case_lane_on = lanes;
     os_check_on = 1'b1;
+  endtask
+
+  // After a search: each lane must start at an alignment start, all lanes at the same set of
+  // the period (want_set, when it is not negative), and are then followed set by set with the
+  // spread between lanes judged
+  task automatic os_restart(input logic [7:0] lanes, input int want_set);
+    for (int lane = 0; lane < 8; lane++) begin
+      os_started[lane]     = 1'b0;
+      os_sets[lane]        = 0;
+      os_stream_sets[lane] = 0;
+      os_first_beat[lane]  = -1;
+    end
+    for (int k = 0; k < 64; k++) begin
+      os_set_tag[k] = -1;
+    end
+    os_open_lane = -1;
+    os_start_set = -1;
+    os_want_set  = want_set;
+    os_midstream = 1'b0;
+    case_lane_on = lanes;
+    os_check_on  = 1'b1;
+  endtask
+
+  // Every lane sent at least min_sets, and all lanes the same sets of their streams within
+  // one: a lane that lost a whole set, or a whole period, falls behind the others
+  task automatic os_expect_every_set(input logic [7:0] lanes, input int min_sets, input string when);
+    int least;
+    int most;
+    least = 1 << 30;
+    most  = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lanes[lane]) begin
+        checks++;
+        if (os_sets[lane] < min_sets) begin
+          fail($sformatf("%s: lane %0d sent %0d ordered sets, expected at least %0d", when, lane, os_sets[lane],
+                         min_sets));
+        end
+        least = os_stream_sets[lane] < least ? os_stream_sets[lane] : least;
+        most  = os_stream_sets[lane] > most ? os_stream_sets[lane] : most;
+      end
+    end
+    if (most - least > 1) begin
+      fail($sformatf("%s: the lanes sent %0d to %0d sets of their streams since alignment", when, least, most));
+    end
   endtask
 
   task automatic os_expect_sets(input logic [7:0] lanes, input int min_sets);
@@ -2881,6 +2953,145 @@
     os_final_checks(4);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Searches: a leading lane at 8 GT/s, the EIEOS of 16 GT/s, a lane reset near a start
+  // --------------------------------------------------------------------------
+  // Run rate8, after its capture. All lanes are on and lane 1 leads the other seven by 0 to 8
+  // beats. In the data blocks before the EIEOS, trn_lane_en goes to 00h and back to FFh, so
+  // that the deskew searches: it must align at that EIEOS, the first start common to all
+  // lanes (specification, section 5.1). The lanes are moved while they take no part.
+  localparam int LEAD_MAX         = 8;
+  localparam int LEAD_MOVE_INDEX  = 20;
+  localparam int LEAD_CHECK_INDEX = 100;
+  localparam int LEAD_EIEOS_SET   = 3;
+
+  task automatic search_with_lead();
+    logic [31:0] dskerr;
+    reg_read(ADDR_DSKERR, dskerr);
+    for (int lead = 0; lead <= LEAD_MAX; lead++) begin
+      os_pause();
+      @(posedge core_clk);
+      trn_lane_en <= 8'h00;
+      wait (stream_index[0] == LEAD_MOVE_INDEX);
+      @(posedge rx_clk[0]);
+      #0.1;
+      for (int lane = 1; lane < 8; lane++) begin
+        stream_index[lane] = (stream_index[0] + (lane == 1 ? lead : 0)) % case_period[lane];
+      end
+      wait_core_cycles(10);
+      os_restart(8'hFF, LEAD_EIEOS_SET);
+      @(posedge core_clk);
+      trn_lane_en <= 8'hFF;
+      wait (stream_index[0] == LEAD_CHECK_INDEX);
+      os_expect_every_set(8'hFF, 2, $sformatf("8 GT/s search with lane 1 leading by %0d beats", lead));
+    end
+    reg_expect(ADDR_DSKERR, 32'h0000FFFF, dskerr, "DSKERR after the 8 GT/s searches");
+  endtask
+
+  // Run deskew, after the deskew case: the search case's streams replace it on clocks that
+  // do not change. The lanes take no part while their streams change.
+  task automatic load_streams(input string name);
+    real period [8];
+    real phase  [8];
+    os_pause();
+    @(posedge core_clk);
+    trn_lane_en <= 8'h00;
+    wait_core_cycles(4);
+    period = rx_period_ns;
+    phase  = rx_phase_ns;
+    @(posedge rx_clk[0]);
+    #0.6;
+    load_case(name);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (rx_period_ns[lane] != period[lane] || rx_phase_ns[lane] != phase[lane]) begin
+        fail($sformatf("case %s: lane %0d clock differs from the running one", name, lane));
+      end
+    end
+    wait_core_cycles(20);
+    switch_lanes_on(case_lane_on);
+    os_pause();
+    wait_core_cycles(600);
+    reg_expect(ADDR_STATUS, 32'h00200000, 32'h00200000, $sformatf("STATUS deskew aligned on the %s streams", name));
+  endtask
+
+  // Each 130-beat period of the search case has a SKP at stream index 1 and a 16.0 GT/s EIEOS
+  // at index 33, the next SKP 98 beats later. trn_lane_en goes from FFh to FDh once every lane
+  // has passed the SKP, so the deskew searches and must align at the EIEOS: STATUS bit 21 is 1
+  // when read before the next SKP, and the EIEOS and the TS1s after it leave. The check starts
+  // once the sets complete before the change have left (at most three beats a lane).
+  localparam int SEARCH_SWITCH_INDEX = 19;
+  localparam int SEARCH_LEFT_CYCLES  = 24;
+  localparam int SEARCH_STATUS_INDEX = 46;
+  localparam int SEARCH_END_INDEX    = 129;
+  localparam int SEARCH_EIEOS_SET    = 3;
+
+  task automatic search_eieos16();
+    logic [31:0] status;
+    wait (stream_index[0] == SEARCH_SWITCH_INDEX);
+    @(posedge core_clk);
+    trn_lane_en <= 8'hFD;
+    wait_core_cycles(SEARCH_LEFT_CYCLES);
+    os_restart(8'hFD, SEARCH_EIEOS_SET);
+    wait (stream_index[0] == SEARCH_STATUS_INDEX);
+    reg_read(ADDR_STATUS, status);
+    checks++;
+    $display("STATUS read at the 16 GT/s EIEOS ended at stream index %0d of lane 0", stream_index[0]);
+    if (stream_index[0] >= SEARCH_END_INDEX || stream_index[0] < SEARCH_STATUS_INDEX) begin
+      fail($sformatf("STATUS read at the 16 GT/s EIEOS ended at stream index %0d, after the next SKP", stream_index[0]));
+    end
+    if (status[21] !== 1'b1) begin
+      fail($sformatf("STATUS %08h: deskew not aligned at the 16 GT/s EIEOS, before the next SKP", status));
+    end
+    wait (stream_index[0] == SEARCH_END_INDEX);
+    os_expect_every_set(8'hFD, 3, "16 GT/s EIEOS after a change of trn_lane_en");
+  endtask
+
+  // Lane 0 of the deskew case leads the other seven lanes by up to seven beats. In each point
+  // the lanes take no part for a while, so that no set is left over, and return after a SKP,
+  // so that the deskew searches; rx_rst_n0 falls for 20 ns, its minimum, from 12 ns before
+  // that return to 3 ns after it, at 1 ns steps. The other seven lanes hold at the next SKP
+  // and align, and lane 0 is admitted around that time, after its own SKP has passed; the
+  // next SKP follows 36 beats later. Every lane must then send every set of its stream from
+  // the first common start on, and DSKERR must not change (specification, sections 5.1 and
+  // 9.3).
+  localparam int  RESET_POINTS      = 16;
+  localparam real RESET_FIRST_NS    = 0.0;
+  localparam real RESET_STEP_NS     = 1.0;
+  localparam int  RESET_OFF_INDEX   = 10;
+  localparam int  RESET_FALL_INDEX  = 45;
+  localparam int  RESET_ON_INDEX    = 57;
+  localparam int  RESET_CHECK_INDEX = 60;
+  localparam int  RESET_MIN_SETS    = 6;
+
+  task automatic search_lane_reset();
+    logic [31:0] dskerr;
+    reg_read(ADDR_DSKERR, dskerr);
+    for (int point = 0; point < RESET_POINTS; point++) begin
+      os_pause();
+      wait (stream_index[0] == RESET_OFF_INDEX);
+      @(posedge core_clk);
+      trn_lane_en <= 8'h00;
+      fork
+        begin
+          wait (stream_index[0] == RESET_FALL_INDEX);
+          #(RESET_FIRST_NS + point * RESET_STEP_NS);
+          pulse_lane_reset(0, LANE_RESET_NS);
+        end
+        begin
+          wait (stream_index[0] == RESET_ON_INDEX);
+          os_restart(8'hFF, -1);
+          @(posedge core_clk);
+          trn_lane_en <= 8'hFF;
+        end
+      join
+      wait (stream_index[0] == RESET_CHECK_INDEX);
+      os_expect_every_set(8'hFF, RESET_MIN_SETS, $sformatf("lane 0 reset %0.1f ns after stream index %0d, in a search",
+                          RESET_FIRST_NS + point * RESET_STEP_NS, RESET_FALL_INDEX));
+    end
+    os_pause();
+    reg_expect(ADDR_DSKERR, 32'h0000FFFF, dskerr, "DSKERR after lane 0 resets in searches");
+  endtask
+
   task automatic run_deskew_case(input string name);
     load_case(name);
     start_and_reset();
@@ -2888,6 +3099,9 @@
     switch_lanes_on(case_lane_on);
     wait_core_cycles(5000);
     os_final_checks(48);
+    search_lane_reset();
+    load_streams("search");
+    search_eieos16();
   endtask
 
   task automatic run_test();
@@ -2895,7 +3109,11 @@
       test_name = "";
     end
     case (test_name)
-      "workload", "empty", "rate8", "engines": run_capture_case(test_name);
+      "workload", "empty", "engines":         run_capture_case(test_name);
+      "rate8": begin
+        run_capture_case(test_name);
+        search_with_lead();
+      end
       "deskew":                                run_deskew_case(test_name);
       "resets":                                run_resets();
       "reset_lengths":                         run_reset_lengths();
