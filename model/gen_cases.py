@@ -266,11 +266,11 @@ def deskew_blocks(lane):
     return blocks
 
 
-# One SKP and one 16.0 GT/s EIEOS a period, five and eleven blocks apart; the rest are TS1s
+# One SKP and one 16.0 GT/s EIEOS a period, four and twelve blocks apart; the rest are TS1s
 # with their own sequence numbers and data blocks, so that every lost ordered set shows
 def search_blocks(lane, rng):
-    blocks = [skp_block(16, lane), ts1_block(lane, 1), ts1_block(lane, 2), data_block(rng), ts1_block(lane, 3)]
-    blocks += [eieos16_block()] + [ts1_block(lane, 4 + k) for k in range(3)]
+    blocks = [skp_block(16, lane), ts1_block(lane, 1), ts1_block(lane, 2), data_block(rng)]
+    blocks += [eieos16_block()] + [ts1_block(lane, 3 + k) for k in range(4)]
     blocks += [data_block(rng), ts1_block(lane, 7), ts1_block(lane, 8), data_block(rng)]
     blocks += [ts1_block(lane, 9), ts1_block(lane, 10), data_block(rng)]
     return blocks
@@ -343,13 +343,12 @@ def case_deskew(seed):
                 rx_fs=[999700 + 5 * lane for lane in range(8)], rate=1)
 
 
-# Loaded by the deskew run after the deskew case, so its clocks are the deskew case's. Lane 6
-# leads the others by two to seven beats, so that a reset of it ends after its EIEOS has passed.
+# Loaded by the deskew run after the deskew case, on the deskew case's clocks and skew
 def case_search(seed):
     lanes = [normal_lane(lane, seed + lane, LANE_TAPS[lane], LANE_NOISE[lane], blocks_of=search_blocks)[0]
              for lane in range(8)]
     return dict(lanes=lanes, settings=make_settings(EVALUATION_TAPS), lane_on=0xFF, flags=FLAG_CHECK_OS,
-                delay=[2, 4, 3, 7, 2, 5, 0, 6], phase_ps=[0, 100, 200, 0, 300, 150, 500, 50],
+                delay=[0, 2, 1, 5, 0, 3, 7, 4], phase_ps=[0, 100, 200, 0, 300, 150, 500, 50],
                 rx_fs=[999700 + 5 * lane for lane in range(8)], rate=1)
 
 

@@ -703,6 +703,8 @@
   int     os_beats_seen = 0;
   bit     os_midstream = 1'b0;
   int     os_want_set  = -1;
+  int     os_first_beat [8] = '{default: -1};
+  logic [133:0] os_first_data [8];
 
   // Ordered sets of the period before an entry's set, counting those cut short; for a set
   // after sets cut short, the count stops at the first of them, where alignment may have been
@@ -760,18 +762,37 @@
       os_pointer[lane] = found;
     end
     if (!os_started[lane]) begin
+      // Starts whose first beats are equal (a 24-symbol SKP and a late SKP) are told apart by
+      // the second beat; the first beat is kept until then
+      if (os_first_beat[lane] < 0 && !beat[133]) begin
+        os_first_beat[lane] = 0;
+        os_first_data[lane] = beat;
+        os_open_lane = lane;
+        return;
+      end
       found = -1;
       for (int k = 0; k < os_count[lane]; k++) begin
-        if (found < 0 && os_mem[lane * OS_BEATS_MAX + k][135] && os_mem[lane * OS_BEATS_MAX + k][133:0] == beat) begin
+        if (os_first_beat[lane] < 0) begin
+          if (found < 0 && os_mem[lane * OS_BEATS_MAX + k][135] && os_mem[lane * OS_BEATS_MAX + k][133:0] == beat) begin
+            found = k;
+          end
+        end else if (found < 0 && k + 1 < os_count[lane] && os_mem[lane * OS_BEATS_MAX + k][135]
+                     && os_mem[lane * OS_BEATS_MAX + k][133:0] == os_first_data[lane]
+                     && os_mem[lane * OS_BEATS_MAX + k + 1][133:0] == beat) begin
           found = k;
         end
       end
+      if (os_first_beat[lane] >= 0 && found >= 0) begin
+        checks++;
+        found++;
+      end
+      os_first_beat[lane] = -1;
       if (found < 0) begin
         fail($sformatf("first os_ beat of lane %0d is no alignment start of its stream, nor the set after one cut short: last %0d nsym %0d data %032h",
                        lane, beat[133], beat[132:128], beat[127:0]));
         return;
       end
-      ordinal = os_set_ordinal(lane, found);
+      ordinal = os_set_ordinal(lane, found - int'(!os_mem[lane * OS_BEATS_MAX + found][134]));
       if (os_want_set >= 0 && ordinal != os_want_set) begin
         fail($sformatf("lane %0d starts at ordered set %0d of the period, expected set %0d, the first start common to all lanes",
                        lane, ordinal, os_want_set));
@@ -1264,6 +1285,7 @@
       os_started[lane]     = 1'b0;
       os_sets[lane]        = 0;
       os_stream_sets[lane] = 0;
+      os_first_beat[lane]  = -1;
     end
     os_open_lane = -1;
     os_start_set = -1;
@@ -1281,6 +1303,7 @@
       os_started[lane]     = 1'b0;
       os_sets[lane]        = 0;
       os_stream_sets[lane] = 0;
+      os_first_beat[lane]  = -1;
     end
     for (int k = 0; k < 64; k++) begin
       os_set_tag[k] = -1;
@@ -3111,16 +3134,16 @@
     reg_expect(ADDR_STATUS, 32'h00200000, 32'h00200000, $sformatf("STATUS deskew aligned on the %s streams", name));
   endtask
 
-  // The search case has a SKP at stream index 1 and a 16.0 GT/s EIEOS at index 41 of each
-  // 130-beat period, the next SKP 90 beats later. trn_lane_en goes from FFh to FDh once every
-  // lane has passed the SKP, so the deskew searches and must align at the EIEOS: STATUS bit 21
-  // is 1 when read before the next SKP, and the EIEOS and the TS1s after it leave. The check
-  // starts once the sets complete before the change have left (at most three beats a lane).
-  localparam int SEARCH_SWITCH_INDEX = 20;
-  localparam int SEARCH_LEFT_CYCLES  = 30;
-  localparam int SEARCH_STATUS_INDEX = 62;
-  localparam int SEARCH_SKP_INDEX    = 128;
-  localparam int SEARCH_EIEOS_SET    = 4;
+  // Each 130-beat period of the search case has a SKP at stream index 1 and a 16.0 GT/s EIEOS
+  // at index 33, the next SKP 98 beats later. trn_lane_en goes from FFh to FDh once every lane
+  // has passed the SKP, so the deskew searches and must align at the EIEOS: STATUS bit 21 is 1
+  // when read before the next SKP, and the EIEOS and the TS1s after it leave. The check starts
+  // once the sets complete before the change have left (at most three beats a lane).
+  localparam int SEARCH_SWITCH_INDEX = 19;
+  localparam int SEARCH_LEFT_CYCLES  = 24;
+  localparam int SEARCH_STATUS_INDEX = 46;
+  localparam int SEARCH_END_INDEX    = 129;
+  localparam int SEARCH_EIEOS_SET    = 3;
 
   task automatic search_eieos16();
     logic [31:0] status;
@@ -3132,27 +3155,32 @@
     wait (stream_index[0] == SEARCH_STATUS_INDEX);
     reg_read(ADDR_STATUS, status);
     checks++;
-    if (stream_index[0] >= SEARCH_SKP_INDEX || stream_index[0] < SEARCH_STATUS_INDEX) begin
+    $display("STATUS read at the 16 GT/s EIEOS ended at stream index %0d of lane 0", stream_index[0]);
+    if (stream_index[0] >= SEARCH_END_INDEX || stream_index[0] < SEARCH_STATUS_INDEX) begin
       fail($sformatf("STATUS read at the 16 GT/s EIEOS ended at stream index %0d, after the next SKP", stream_index[0]));
     end
     if (status[21] !== 1'b1) begin
       fail($sformatf("STATUS %08h: deskew not aligned at the 16 GT/s EIEOS, before the next SKP", status));
     end
-    wait (stream_index[0] == SEARCH_SKP_INDEX);
-    os_expect_every_set(8'hFD, 6, "16 GT/s EIEOS after a change of trn_lane_en");
+    wait (stream_index[0] == SEARCH_END_INDEX);
+    os_expect_every_set(8'hFD, 3, "16 GT/s EIEOS after a change of trn_lane_en");
   endtask
 
-  // Lane 6 of the search case leads the others by two to seven beats. In each point the lanes
-  // take no part for a while, so that no set is left over, and return past the SKP, so that
-  // the deskew searches; rx_rst_n6 then falls for 20 ns, its minimum, 0 to 15 ns later. The
-  // other seven lanes hold at the EIEOS and align, and lane 6 is admitted around that time,
-  // after its EIEOS has passed. Every lane must then send every set of its stream from the
-  // first common start on, and DSKERR must not change (specification, sections 5.1 and 9.3).
+  // Lane 0 of the deskew case leads the other seven lanes by up to seven beats. In each point
+  // the lanes take no part for a while, so that no set is left over, and return after a SKP,
+  // so that the deskew searches; rx_rst_n0 falls for 20 ns, its minimum, from 12 ns before
+  // that return to 3 ns after it, at 1 ns steps. The other seven lanes hold at the next SKP
+  // and align, and lane 0 is admitted around that time, after its own SKP has passed; the
+  // next SKP follows 36 beats later. Every lane must then send every set of its stream from
+  // the first common start on, and DSKERR must not change (specification, sections 5.1 and
+  // 9.3).
   localparam int  RESET_POINTS      = 16;
+  localparam real RESET_FIRST_NS    = 0.0;
   localparam real RESET_STEP_NS     = 1.0;
-  localparam int  RESET_OFF_INDEX   = 100;
-  localparam int  RESET_ON_INDEX    = 18;
-  localparam int  RESET_CHECK_INDEX = 99;
+  localparam int  RESET_OFF_INDEX   = 10;
+  localparam int  RESET_FALL_INDEX  = 45;
+  localparam int  RESET_ON_INDEX    = 57;
+  localparam int  RESET_CHECK_INDEX = 60;
   localparam int  RESET_MIN_SETS    = 6;
 
   task automatic search_lane_reset();
@@ -3163,18 +3191,25 @@
       wait (stream_index[0] == RESET_OFF_INDEX);
       @(posedge core_clk);
       trn_lane_en <= 8'h00;
-      wait (stream_index[0] == RESET_ON_INDEX);
-      os_restart(8'hFF, -1);
-      @(posedge core_clk);
-      trn_lane_en <= 8'hFF;
-      #(point * RESET_STEP_NS);
-      pulse_lane_reset(6, LANE_RESET_NS);
-      wait (stream_index[0] == RESET_CHECK_INDEX + 1);
+      fork
+        begin
+          wait (stream_index[0] == RESET_FALL_INDEX);
+          #(RESET_FIRST_NS + point * RESET_STEP_NS);
+          pulse_lane_reset(0, LANE_RESET_NS);
+        end
+        begin
+          wait (stream_index[0] == RESET_ON_INDEX);
+          os_restart(8'hFF, -1);
+          @(posedge core_clk);
+          trn_lane_en <= 8'hFF;
+        end
+      join
       wait (stream_index[0] == RESET_CHECK_INDEX);
-      os_expect_every_set(8'hFF, RESET_MIN_SETS, $sformatf("lane 6 reset %0.1f ns into a search", point * RESET_STEP_NS));
+      os_expect_every_set(8'hFF, RESET_MIN_SETS, $sformatf("lane 0 reset %0.1f ns after stream index %0d, in a search",
+                          RESET_FIRST_NS + point * RESET_STEP_NS, RESET_FALL_INDEX));
     end
     os_pause();
-    reg_expect(ADDR_DSKERR, 32'h0000FFFF, dskerr, "DSKERR after lane 6 resets in searches");
+    reg_expect(ADDR_DSKERR, 32'h0000FFFF, dskerr, "DSKERR after lane 0 resets in searches");
   endtask
 
   task automatic run_deskew_case(input string name);
@@ -3184,9 +3219,9 @@
     switch_lanes_on(case_lane_on);
     wait_core_cycles(5000);
     os_final_checks(48);
+    search_lane_reset();
     load_streams("search");
     search_eieos16();
-    search_lane_reset();
   endtask
 
   task automatic run_test();
