@@ -126,9 +126,18 @@ the early and late arrival; port budgets count from it (section 4.1).
 
 The figures of the release run are listed below. Insertion, skew and mean arrival come from the
 clock report of run final-8 (``make signoff-clock-report``); the scan_clk mean arrival comes from
-sign-off run signoff-11 (figures clock_arrival_scan_clk_shift), since the clock report covers the
-functional clocks only. The functional mean arrivals of signoff-11 (figures clock_arrival_*) agree
-with the clock report's to 0.1 ps.
+sign-off run signoff-11 (figures clock_arrival_scan_clk_shift). The functional mean arrivals of
+signoff-11 (figures clock_arrival_*) agree with the clock report's to 0.1 ps.
+
+scan_clk, the one clock of shift mode, misses both limits. The clock report measures it in shift
+mode (``make clock_report_shift``) since release 1.4's work; final-8's database is gone, so its
+row has no insertion or skew. On run final-11, the flow of release 1.3's RTL in one piece, scan_clk
+has 698.1 ps of insertion and 349.8 ps of skew at SS, and 407.9 ps and 207.6 ps at FF. scan_clk
+reaches the ten clock muxes through a buffered net from its south-edge pin, up to 201 ps apart at
+SS on final-11's tree stage (93.3 ps at lane 0's mux, 294.1 ps at core_clk's), and below the muxes
+the trees differ by their own insertion. A shift-mode clock that meets the limits needs that net
+balanced to the muxes and the trees' differences made up on the scan side; no layout has done
+that yet.
 
 =========  =============  =============  =============  =============  =============  =============
 Domain     Insertion SS   Skew SS        Insertion FF   Skew FF        Mean arrival   Mean arrival

@@ -1,0 +1,97 @@
+==================================================
+Release 1.4: repaired RTL, its first layout runs
+==================================================
+
+Release 1.4 is release 1.3's RTL with ECO 1 folded in and the repairs of faults 1 to 7 (the
+specification, sections 3.2, 4, 5 and 9; the interface document, section 4.1), laid out again
+from its RTL. This record covers the runs of 2026-12-25 from 14:56 UTC: the flow of the RTL with
+ECO 1 alone (final-11), and the first ``make signoff`` runs of the repaired RTL in fresh clones
+(make-signoff-3 and make-signoff-4).
+
+1. Runs
+=======
+
+==============  =======  ============================================  ================================
+Run             Commit   Command                                       Result
+==============  =======  ============================================  ================================
+final-11        fde1cfe  ``make final THREADS=8``, main checkout       final database; core_clk
+                                                                       353.3 ps / 84.4 ps at SS
+make-signoff-3  fd6b875  ``make signoff``, fresh clone, empty HOME     floorplan stopped: 53.5% of the
+(try 1)                                                                core, above 53%
+make-signoff-3  b6bc5c1  the same                                      global placement stopped: the
+(try 2)                                                                SDC counted 88 pointer stages
+make-signoff-3  c496dc8  the same                                      global placement stopped on a
+(try 3)                                                                removed port buffer
+make-signoff-3  41e9399  the same                                      section 4
+make-signoff-4  165b5aa  the same, port buffers held in placement      global placement stopped:
+                                                                       RSZ-3006
+==============  =======  ============================================  ================================
+
+Each ``make signoff`` ran as ``git clone`` of the main checkout into a fresh folder outside it, checkout of the commit, ``make signoff`` with an empty
+HOME and no build folder, 4 threads a stage and 8 in the detailed router (the Makefile's
+defaults). A try of make-signoff-3 that stopped was started again in a new clone of the next
+commit under the same name.
+
+2. final-11: the RTL with ECO 1 alone
+=====================================
+
+``make final THREADS=8`` of commit fde1cfe, the first commit with ECO 1's patches applied to
+``rtl/`` and ``tb/``, in the main checkout's empty build folder. It ran while the repairs were
+written and served two purposes: to see whether the flow closes on the RTL with ECO 1 folded in,
+and to give a routed database for the clock report's new shift mode.
+
+- Floorplan: cells 9,911.8 um2 at scan size, macros 5,196.6 um2, 52.8% of the locked core.
+- Final stage, extracted parasitics: setup +9.0 ps at SS and +239.0 ps at FF, hold +15.2 ps at SS
+  and +5.0 ps at FF.
+- Clock report: core_clk 353.3 ps of insertion and 84.4 ps of skew at SS, both over the limits
+  (release 1.2: 341.9 ps and 61.3 ps), 217.2 ps and 48.1 ps at FF; every rx_clk and reg_clk
+  within both limits at both corners.
+- scan_clk in shift mode: 698.1 ps of insertion and 349.8 ps of skew at SS, 407.9 ps and 207.6 ps
+  at FF, against 350 ps and 80 ps.
+
+The figures are in ``release-1.4/final-11-summary.txt`` and the stage times in
+``release-1.4/final-11-times.txt``. This run used 8 threads in every stage, the release runs 4,
+so its placement and tree are not those of a ``make signoff`` of the same commit.
+
+3. Stops of the first make signoff runs
+=======================================
+
+Try 1 (fd6b875) stopped in the floorplan stage::
+
+    floorplan: cells 10125.2 um2, macros 5196.6 um2, core 154.17 x 185.76 um, die 158.49 x 190.08 um, utilisation 53.5%
+    Error: floorplan.tcl, 70 floorplan: cells and macros fill 53.5% of the core, above 53%
+
+The repairs added 213.4 um2 of cells against final-11. By unit, from the two synthesised
+netlists at scan size: deskew +55 um2, elastic buffers +58 um2 (the gap bit of 16 entries a lane),
+capture read +19 um2, training control, lane front ends and register block +15 um2 together, and
+the engines +70 um2, whose RTL did not change (flat synthesis mapped their logic otherwise). The
+die area is a locked goal, so the outline cannot grow. The floorplan stage now writes the limit
+and its state in its report and goes on; the new sign-off part ``check-utilisation`` fails on a
+miss (commit b6bc5c1). The utilisation target stays open (``signoff/pending``).
+
+Try 2 (b6bc5c1) stopped when global placement read the SDC::
+
+    Error: rxeq_func.sdc, 135 rxeq_func.sdc: found 88 Gray pointer first stages, expected 80; synthesis must keep register names
+
+The query took every synchroniser under ``g_lane*.u_ebuf``, the drop flag's among them. It now
+names the two pointer synchronisers (commit c496dc8); read on try 2's scan database it finds 80.
+
+Try 3 (c496dc8) stopped after global placement with ``invalid command name "NULL"`` at the move
+of the port buffers to their pins: the timing-driven placement had removed one of them. Commit
+41e9399 names such a buffer and goes on; try 4 named it::
+
+    gplace: buffer input1005 on port scan_in[7] was removed by the placement's repair
+
+input1005 is the port buffer that ``buffer_ports`` inserted for ``scan_in[7]``, so the port is left
+without one. make-signoff-4 (165b5aa) held the port buffers dont-touch during global placement;
+the placement's repair then stopped in its first timing-driven iteration::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output1239/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net u_regs.u_port.req_wdata\[28\]$_DFFE_PP__QN
+
+Commit ceca13d returned the stage to 41e9399's script. The missing port buffer of ``scan_in[7]``
+is open: the sign-off electrical check asks for a buffer at each switching port (section 4).
+
+4. make-signoff-3, try 4 (commit 41e9399)
+=========================================
+

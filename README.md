@@ -10,13 +10,40 @@ with 18 macros.
 
 ![routed layout of run turn-5, release 1.3 (ECO 1 on release 1.2; the picture draws instances and equals turn-3's): lane strip west, the 4 x 4 capture macro array, engines and control east, deskew south-east; no router violation](runs/turn/layout.png)
 
+**Release 1.4 is in progress and not signed off.** Its RTL is release 1.3's with ECO 1 folded in
+(the turnaround patches now stand in `rtl/` and `tb/`) and repairs of the faults that simulations
+of release 1.3 showed: the deskew's search is released by the holding lane's elastic buffer level
+and recognises the EIEOS of both rates (faults 1, 2 and 4; specification, sections 4 and 5.1),
+each lane has its own capture slot bit (fault 5; section 3.2), the register port's reset gates
+every answer (fault 6), and the capture read gates its first and last flags (fault 7). Each of
+these has a test that fails on release 1.3's RTL: bench runs rate8 and deskew (faults 1, 2, 4),
+stopped_clock (5), reset_lengths (6), and the four-state reset run with a capture and an
+evaluation (7). Fault 3, a lane that stops delivering while aligned, is not repaired at this
+commit. Measured on this commit's RTL: bench 24 of 24 items, coverage 99.46% of lines and
+98.64% of branches, mutants 27 of 30 and 18 of 20, four-state reset run pass (CI run ci-i,
+commit 7411370, CI PASS in 646 s), and a floorplan stage at 52.9% of the locked core.
+
+No layout of this RTL has been made: release 1.4's layout and its `make signoff` from a clean
+checkout are open (`signoff/pending`). The one `make signoff` that reached routing,
+make-signoff-3 at commit 41e9399, laid out an earlier search limit that the bench then showed
+overflowing the elastic buffers, so its figures are a trial only (`runs/release-1.4.rst`). The
+clock report now measures scan_clk in shift mode, which misses both limits of the specification,
+section 11.2 (698.1 ps of insertion and 349.8 ps of skew at SS on run final-11). The flow of
+release 1.3's RTL in one piece (final-11) also missed them for core_clk at SS (353.3 ps and
+84.4 ps). **Release 1.3 stays the last signed-off release**, described below; its RTL is that of
+commit 090f681 with the patches of `eco/turnaround/` applied.
+
+The ECO scripts and patches of release 1.3 (`eco/turnaround/`, with its make file and its sign-off
+configuration `eco/turnaround/rxeq_turn.toml`) are outside the build and CI now; they run at
+commit 090f681, where the Makefile includes them.
+
 **Release 1.3** is release 1.2 with ECO 1, the turnaround register TURN at 0016h (specification,
 sections 7.4, 8 and 15; interface document, section 4.3), made as a script on release 1.2's final
 database: run turn-5 (`runs/turn.rst`, section 7), scripts of commit 99990f9, on run final-10,
 which rebuilt release 1.2 in an empty build folder equal to final-8 (`runs/final-10.rst`). The
 released RTL and stage scripts are unchanged; the RTL and bench changes are patches in
 `eco/turnaround/` that make applies to a copy. Sign-off run signoff-turn-3 of the ECO's
-configuration (`signoff/rxeq_turn.toml`, the same limits with a frozen table and its own goals)
+configuration (now `eco/turnaround/rxeq_turn.toml`, the same limits with a frozen table and its own goals)
 gives **SIGNOFF PASS**, 29 checks (equiv, frozen, goals, slack, clocks, gate simulation, coverage
 and mutants among them; recorded in `runs/signoff.csv`), and every project script passes on the
 ECO's database, the untouched-path limit among them (+15.23 ps against release 1.2's +15.22 ps at
@@ -74,8 +101,8 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Router violations, DRC beyond a stock block, LVS | none | 0, 0 (64 of 320 windows), no short or open | met |
 | Clock slew at TT | 60 ps | 54.5 ps | met |
 | Port registers within 5% of the period of the mean clock arrival | 44.4 ps (core_clk) | every domain within; at most 18.9 ps on core_clk at SS | met |
-| Insertion delay, every domain, SS and FF | 350 ps | core_clk 341.9 ps at SS, 215.8 at FF; rx_clk at most 317.8 (rx_clk3, SS); reg_clk 166.5 (`runs/final-8/clock_report.txt`) | met |
-| Skew, every domain | 80 ps | core_clk 61.3 ps at SS, 45.3 at FF; rx_clk at most 52.7; reg_clk 11.8 | met |
+| Insertion delay, every domain, SS and FF | 350 ps | core_clk 341.9 / 215.8 ps (SS / FF); rx_clk0 279.4 / 152.5; rx_clk1 309.2 / 165.9; rx_clk2 231.1 / 129.2; rx_clk3 317.8 / 171.0; rx_clk4 248.8 / 138.0; rx_clk5 284.1 / 157.9; rx_clk6 237.9 / 132.9; rx_clk7 272.9 / 150.6; reg_clk 166.5 / 87.8 (`runs/final-8/clock_report.txt`); scan_clk in shift mode: not measured on release 1.2 or 1.3 (databases gone), 698.1 / 407.9 ps on run final-11 | missed for scan_clk; met for the ten functional clocks |
+| Skew, every domain, SS and FF | 80 ps | core_clk 61.3 / 45.3 ps (SS / FF); rx_clk0 49.0 / 24.1; rx_clk1 52.7 / 28.0; rx_clk2 20.8 / 11.8; rx_clk3 40.2 / 25.9; rx_clk4 21.5 / 13.0; rx_clk5 30.9 / 21.7; rx_clk6 23.3 / 14.6; rx_clk7 22.3 / 12.6; reg_clk 11.8 / 8.9 (final-8); scan_clk in shift mode: not measured on release 1.2 or 1.3, 349.8 / 207.6 ps on run final-11 (`runs/release-1.4/final-11-summary.txt`) | missed for scan_clk; met for the ten functional clocks |
 | Gray buses: data path / spread | 700 ps / 150 ps | worst 222.6 ps / 121.7 ps at SS, with the common-path credit (`runs/final-8/gray_report.txt`) | met |
 | Utilisation at the floorplan | 53% | 52.7% in the fixed outline, ABC's buffers out; 58.2% of the core after routing | met |
 | Die area (locked goal) | at most 30,130 um2 | 158.49 x 190.08 um = 30,125.8 um2 | met |
