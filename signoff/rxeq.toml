@@ -65,6 +65,11 @@ reason = "elastic buffer write and read pointers, 5-bit Gray counts through two-
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["g_lane[*].u_ebuf.wdropped"]
+reason = "elastic buffer dropped-write flag, a level through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_train_ctl.cap_start_tgl", "g_lane[*].u_lane_fe.cap_done_tgl", "g_lane[*].u_lane_fe.ts1_tgl", "u_regs.u_core.ts1_ack_tgl"]
 reason = "capture start, capture done, TS1 and TS1 acknowledge toggles between core and lanes"
 

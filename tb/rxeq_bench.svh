@@ -2140,6 +2140,65 @@
     restart_lane_clock(blocker);
   endtask
 
+  // A lane that stops delivering while the lanes are aligned, on the workload case: rx_clk3
+  // stops in the SKP at stream index 4 for whole periods of about 200 to 800 ns, and
+  // pipe3_valid is low from the TS1 at index 12 for 100 to 600 ns, and for 6 ns, too short to
+  // fill the other buffers. After a long stop the other lanes' buffers fill and drop writes.
+  // The deskew must lose alignment before lane 3's later beats are popped with the others,
+  // send only ordered sets as received (the os_ check follows each lane from its first set
+  // after the stop), align again at a later common start, and count no error (specification,
+  // sections 4 and 5.1).
+  localparam int  STALL_POINTS        = 3;
+  localparam int  STALL_VALID_POINTS  = 4;
+  localparam real STALL_CLOCK_NS [3]  = '{200.0, 450.0, 700.0};
+  localparam real STALL_VALID_NS [4]  = '{6.0, 100.0, 350.0, 600.0};
+  localparam int  STALL_CLOCK_INDEX   = 4;
+  localparam int  STALL_VALID_INDEX   = 12;
+  localparam real STALL_RESUME_NS     = 40.0;
+  localparam int  STALL_REALIGN       = 450;
+  localparam int  STALL_MIN_SETS      = 4;
+
+  task automatic stall_while_aligned();
+    logic [31:0] dskerr;
+    switch_lanes_on(8'hFF);
+    os_pause();
+    wait_core_cycles(400);
+    reg_expect(ADDR_STATUS, 32'h00200000, 32'h00200000, "STATUS deskew aligned before lane 3 stalls");
+    reg_read(ADDR_DSKERR, dskerr);
+    for (int point = 0; point < STALL_POINTS + STALL_VALID_POINTS; point++) begin
+      os_pause();
+      if (point < STALL_POINTS) begin
+        wait (stream_index[3] == STALL_CLOCK_INDEX);
+        stop_lane_clock(3);
+        #(STALL_RESUME_NS);
+        os_resume(8'hFF);
+        #(STALL_CLOCK_NS[point] - STALL_RESUME_NS);
+        restart_lane_clock(3);
+      end else begin
+        wait (stream_index[3] == STALL_VALID_INDEX);
+        @(negedge rx_clk[3]);
+        pipe_on[3] = 1'b0;
+        fork
+          begin
+            #(STALL_RESUME_NS);
+            os_resume(8'hFF);
+          end
+          begin
+            #(STALL_VALID_NS[point - STALL_POINTS]);
+            @(negedge rx_clk[3]);
+            pipe_on[3] = 1'b1;
+          end
+        join
+      end
+      wait_core_cycles(STALL_REALIGN);
+      os_expect_sets(8'hFF, STALL_MIN_SETS);
+      reg_expect(ADDR_STATUS, 32'h00200000, 32'h00200000,
+                 $sformatf("STATUS deskew aligned again after lane 3's %s", point < STALL_POINTS ? "stopped clock" : "pipe_valid gap"));
+    end
+    os_pause();
+    reg_expect(ADDR_DSKERR, 32'h0000FFFF, dskerr, "DSKERR after lane 3's stalls while aligned");
+  endtask
+
   task automatic run_stopped_clock();
     longint      edge_at_request;
     longint      writes_at_stop;
@@ -2251,6 +2310,7 @@
     os_pause();
     fill_elastic_buffers(0);
     fill_elastic_buffers(7);
+    stall_while_aligned();
   endtask
 
   // --------------------------------------------------------------------------
