@@ -14,14 +14,16 @@ with 18 macros.
 (the turnaround patches now stand in `rtl/` and `tb/`) and repairs of the faults that simulations
 of release 1.3 showed: the deskew's search is released by the holding lane's elastic buffer level
 and recognises the EIEOS of both rates (faults 1, 2 and 4; specification, sections 4 and 5.1),
-each lane has its own capture slot bit (fault 5; section 3.2), the register port's reset gates
+a beat after a loss carries a gap flag and a dropped write warns the deskew, either of which ends
+the alignment (fault 3; sections 4 and 5.1), each lane has its own capture slot bit (fault 5; section 3.2), the register port's reset gates
 every answer (fault 6), and the capture read gates its first and last flags (fault 7). Each of
 these has a test that fails on release 1.3's RTL: bench runs rate8 and deskew (faults 1, 2, 4),
-stopped_clock (5), reset_lengths (6), and the four-state reset run with a capture and an
-evaluation (7). Fault 3, a lane that stops delivering while aligned, is not repaired at this
-commit. Measured on this commit's RTL: bench 24 of 24 items, coverage 99.46% of lines and
-98.64% of branches, mutants 27 of 30 and 18 of 20, four-state reset run pass (CI run ci-i,
-commit 7411370, CI PASS in 646 s), and a floorplan stage at 52.9% of the locked core.
+stopped_clock (3, 5), reset_lengths (6), and the four-state reset run with a capture and an
+evaluation (7). A stop of a lane's clock shorter than about 16 beats loses line beats that nothing
+in the block sees (specification, section 5.1). Measured on this commit's RTL: bench 24 of 24
+items and four-state reset run pass (commit 0d89c74); CI: see the CI row of the targets table. A floorplan stage of this RTL
+fills 53.3% of the locked core, above the specification's 53% (52.9% without fault 3's gap flag):
+a miss, listed in `signoff/pending`.
 
 No layout of this RTL has been made: release 1.4's layout and its `make signoff` from a clean
 checkout are open (`signoff/pending`). The one `make signoff` that reached routing,
@@ -104,7 +106,7 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Insertion delay, every domain, SS and FF | 350 ps | core_clk 341.9 / 215.8 ps (SS / FF); rx_clk0 279.4 / 152.5; rx_clk1 309.2 / 165.9; rx_clk2 231.1 / 129.2; rx_clk3 317.8 / 171.0; rx_clk4 248.8 / 138.0; rx_clk5 284.1 / 157.9; rx_clk6 237.9 / 132.9; rx_clk7 272.9 / 150.6; reg_clk 166.5 / 87.8 (`runs/final-8/clock_report.txt`); scan_clk in shift mode: not measured on release 1.2 or 1.3 (databases gone), 698.1 / 407.9 ps on run final-11 | missed for scan_clk; met for the ten functional clocks |
 | Skew, every domain, SS and FF | 80 ps | core_clk 61.3 / 45.3 ps (SS / FF); rx_clk0 49.0 / 24.1; rx_clk1 52.7 / 28.0; rx_clk2 20.8 / 11.8; rx_clk3 40.2 / 25.9; rx_clk4 21.5 / 13.0; rx_clk5 30.9 / 21.7; rx_clk6 23.3 / 14.6; rx_clk7 22.3 / 12.6; reg_clk 11.8 / 8.9 (final-8); scan_clk in shift mode: not measured on release 1.2 or 1.3, 349.8 / 207.6 ps on run final-11 (`runs/release-1.4/final-11-summary.txt`) | missed for scan_clk; met for the ten functional clocks |
 | Gray buses: data path / spread | 700 ps / 150 ps | worst 222.6 ps / 121.7 ps at SS, with the common-path credit (`runs/final-8/gray_report.txt`) | met |
-| Utilisation at the floorplan | 53% | 52.7% in the fixed outline, ABC's buffers out; 58.2% of the core after routing | met |
+| Utilisation at the floorplan | 53% | 52.7% in the fixed outline, ABC's buffers out; 58.2% of the core after routing (release 1.2); release 1.4's RTL: 53.3% (floorplan stage at commit 0d89c74) | met for release 1.2 and 1.3; missed for release 1.4 |
 | Die area (locked goal) | at most 30,130 um2 | 158.49 x 190.08 um = 30,125.8 um2 | met |
 | Aspect ratio, west edge long | <= 1.3 | 1.205, lane pins on the west edge | met |
 | Signal layers | M2 to M7 | wires on M2 to M7 only | met |
@@ -214,7 +216,7 @@ Open:
   met every limit; the pass now checks first, and the crash was not traced.
 - ECO 1: the router rewired 120 unchanged nets in the first pass (the release's first ECO pass
   rewired 28) and 36 in the spacing stage; the nets-rerouted figure, 453, is near its goal of 460,
-  which was raised from 420 before run turn-5 with its reason in `signoff/rxeq_turn.toml`.
+  which was raised from 420 before run turn-5 with its reason in `eco/turnaround/rxeq_turn.toml`.
 - ECO 1: the design file of the ECO names the patched copy under `build/turn/src`, so targets that
   read the RTL (synthesis, the four-state reset run) read that copy whatever ECO folder make is
   given; run turn-5 in `build/turn-sp` read an equal copy there, and its four-state reset run
@@ -241,18 +243,15 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: side by side, the lock, design, bench, coverage and mutant checks, the four-state reset run and the flow to global placement; then the early constraint check and the floorplan and scan check with its failure test. It also runs the ECO configuration's settings check and its lock, design and bench checks on the patched copy. Every part runs when another fails; a table of parts ends the run (531 s, run ci-h) |
-| `make signoff` | release 1.2 and ECO 1 side by side: the flow to GDS with its ECO stage, then the ECO's stages beside the release's sign-off run, and both databases' checks; the whole sign-off run, the clock and Gray reports with their failure tests, metrics, the scan flush and its failure test and the four-state reset run; passes only on SIGNOFF PASS with every script passing; `SIGNOFF_FLAGS=--record` or `--release` goes to the command |
+| `make ci` | the test command: side by side, the lock, design, bench, coverage and mutant checks, the four-state reset run and the flow to global placement; then the early constraint check and the floorplan and scan check with its failure test. Every part runs when another fails; a table of parts ends the run (646 s, run ci-i) |
+| `make signoff` | the flow to GDS with its ECO stage, then the utilisation check, the whole sign-off run, the clock reports of both modes and the Gray report with their failure tests, metrics, the scan flush and its failure test, and the four-state reset run; passes only on SIGNOFF PASS with every part passing; `SIGNOFF_FLAGS=--record` or `--release` goes to the command. ECO 1 has left it: its parts run at commit 090f681 |
 | `make signoff-checks` | the same checks on the databases as they stand |
 | `make final` | the flow to the final database and GDS under `build/rxeq/`: synth, floorplan, gplace, place, cts, grt, route, eco, eco2 (the ECO's second pass on its own extracted result) and final, each redone only when its inputs' content changes |
 | `signoff run signoff/rxeq.toml` | the whole sign-off run (23 minutes on 8 jobs, signoff-11) |
 | `make views` | hand-off views from the final database into `build/rxeq/views/` |
-| `make clock_report gray_report STAGE=final PARASITICS=extracted` | insertion, skew and Gray bus reports at SS and FF; `make test_clock_report test_gray_report STAGE=final` are their failure tests |
+| `make clock_report gray_report STAGE=final PARASITICS=extracted` | insertion, skew and Gray bus reports at SS and FF; `make clock_report_shift STAGE=final PARASITICS=extracted` measures scan_clk in shift mode from the same SPEF; `make test_clock_report test_gray_report STAGE=final` are their failure tests |
 | `make metrics`, `make scan_flush`, `make xreset` | utilisation and SLVT share; scan chain flush; four-state reset run |
 | `make engines` | own regression at NUM_ENGINES 5 and 8 (outside the sign-off bench) |
-| `make turn-final` | ECO 1 on the release's final database into `build/turn/`: patched sources, synthesis, netlist patch, two repair passes with the release's ECO route sessions, the spacing stage (touched nets that couple to untouched near-critical paths routed again with a spacing rule), final stage and GDS |
-| `make turn-signoff-run`, `make turn-untouched`, `make turn-clock-compare` | the ECO's sign-off run; its untouched paths against the release's worst; its clock report against the release's, domain by domain; each with its failure test where it is the project's own check |
-| `make turn-views` | hand-off views of the ECO's database into `build/turn/views/` |
 | `make prove-deskew`, `make test-prove-deskew` | the induction behind mutant 26, and its failure test |
 | `python3 model/gen_cases.py` | regenerates the bench's stimulus and expected results in `tests/cases/` |
 
@@ -268,8 +267,8 @@ of both modes; they were built for final-8, the release, after its sign-off run.
 insertion and skew per domain for balancing, the Gray bus table, power and IR with the macro
 powers assumed, and which figures are estimates because the kit's macros have only abstracts and
 a typical Liberty view. Their figures are those of final-8 and signoff-11; section 11 gives what
-release 1.3 changes. `make turn-views` writes the same views of release 1.3's database into
-`build/turn/views/`; they were built for turn-5 (`make TURN=build/turn-sp turn-views`), and its
+release 1.3 changes. `make turn-views` at commit 090f681 writes the same views of release 1.3's
+database into `build/turn/views/`; they were built for turn-5 (`make TURN=build/turn-sp turn-views`), and its
 LEF equals release 1.2's byte for byte.
 
 ## Documents
