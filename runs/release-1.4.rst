@@ -95,3 +95,50 @@ is open: the sign-off electrical check asks for a buffer at each switching port 
 4. make-signoff-3, try 4 (commit 41e9399)
 =========================================
 
+Try 4 of make-signoff-3 is ``make signoff`` of commit 41e9399, started at 17:19 UTC. Its RTL has
+the capture slot, register port and capture read repairs and a first form of the deskew repairs:
+a 4-bit count of dropped beats a lane with a shared age for the search limit, and the gap flag
+and drop warning. The bench of commit 97ae18e later showed that search limit overflowing the
+elastic buffers in a lane-reset sweep (that commit's message), and it was replaced by the
+holding lane's buffer level. This layout is therefore not release 1.4's; it is recorded as a
+trial of an RTL close to it.
+
+Stage figures, from the stage reports in the clone's build folder (setup and hold at SS and FF,
+the resizer's figures after each stage's repair):
+
+==============  ===========================================================================
+Stage           Figures
+==============  ===========================================================================
+floorplan       cells 10,125.2 um2, macros 5,196.6 um2, 53.5% of the core: MISSED (53%)
+global place    removed the port buffer of ``scan_in[7]`` (section 3); 465.6 s
+tree            repaired setup +9.1 ps SS, hold +11.9 ps SS and +3.0 ps FF; 1,369 hold buffers
+global route    no overflow; repaired setup -1.2 ps SS, hold +14.1 ps SS and +5.0 ps FF
+route           0 violations, 2,058.8 s (detailed route 1,904 s on 8 threads)
+ECO, first      routed -9.5 ps SS, hold -5.7 ps FF; repaired +15.2 ps SS, +5.0 ps FF; 256
+                cells changed, 508 nets rerouted; routed in one session
+ECO, second     routed -3.4 ps SS, hold -0.8 ps FF; repaired +15.1 ps SS, +5.0 ps FF; the
+                first route session stopped with DRT-1231 and the next was started
+==============  ===========================================================================
+
+The clock report on this run's tree-stage database (placement parasitics, SS) gave core_clk
+395.8 ps of insertion and 76.1 ps of skew, against 371.0 ps and 64.6 ps on final-11's tree
+stage; every rx_clk and reg_clk was within both limits. The core_clk taps and gates were
+padded to a mean late arrival of 350 to 362 ps (``core_tap_flops_q2`` 258.0 ps before four pads,
+362.2 ps after), so the tree's insertion comes from its balance target, the slowest branch,
+not from one late leaf.
+
+Final stage, extracted parasitics: setup +15.1 ps at SS and +242.5 ps at FF, hold +16.7 ps at SS
+and +5.0 ps at FF. The detailed routes left no violation. ``check-utilisation`` failed, as it
+must at 53.5%.
+
+The project's clock report on the final database (run from the main checkout on a folder that
+links this run's final database and Liberty copies; ``release-1.4/make-signoff-3-summary.txt``):
+core_clk 362.0 ps of insertion and 70.0 ps of skew at SS, 226.9 ps and 46.7 ps at FF, so the
+insertion limit of 350 ps is missed at SS; every rx_clk and reg_clk is within both limits at
+both corners (at most 315.4 ps and 23.7 ps). scan_clk in shift mode: 695.9 ps and 351.8 ps at SS,
+411.4 ps and 214.6 ps at FF, both limits missed as on final-11.
+
+The layout picture is ``release-1.4/make-signoff-3-layout.png`` (71,015 instances, no router
+marker): the placement keeps release 1.2's regions.
+
+SIGNOFF_MS3

@@ -119,6 +119,18 @@ signoff-2                                                                       
                                                                                                      and turn-5's
 ci-h       4e420be  ci         -           -         -          -          -         -               CI PASS, 531 s,
                                                                                                      fresh clone, empty HOME
+final-11   fde1cfe  final      +9.0        0.0       +5.0 FF    0 at 0.3   -         15,108          ECO 1 folded in;
+                                                                                                     core_clk 353.3 /
+                                                                                                     84.4 ps at SS (miss)
+make-      41e9399  signoff    +15.1       0.0       +5.0 FF    0 at 0.3   0         15,322          trial: earlier
+signoff-3                                                                                            search limit; stopped
+                                                                                                     at landing (release-1.4)
+make-      165b5aa  signoff    -           -         -          -          -         -               gplace stopped:
+signoff-4                                                                                            RSZ-3006
+ci-i       7411370  ci         -           -         -          -          -         -               CI PASS, 646 s,
+                                                                                                     fresh clone, empty HOME
+ci-j       07d61f1  ci         -           -         -          -          -         -               CI PASS, 614 s,
+                                                                                                     fresh clone, empty HOME
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
@@ -140,6 +152,8 @@ the main checkout, while a flow run used 4 to 8 of the 15 cores beside it. ci-d 
 outside the main checkout, on the machine that replaced the earlier one; there the lock check
 found no locked limits to compare and was not applicable, and every other part passed.
 final-10 and the ECO runs turn-1 to turn-6, make-signoff-1 and make-signoff-2 are in ``runs/final-10.rst`` and ``runs/turn.rst``;
+final-11, make-signoff-3 and make-signoff-4 are in ``runs/release-1.4.rst`` (area there is cells at scan size and macros at
+the floorplan); ci-i and ci-j are ``.ci/run`` with an empty HOME in fresh clones;
 ci-f is ``.ci/run`` with an empty HOME in a fresh clone of commit c3bb672, beside the ECO's flow;
 ci-g the same for commit 8e65bfc (the ECO's spacing stage and the coupling reader's failure test
 in ci-turn), with no flow run beside it; there, as in ci-d, the lock check found no locked limits

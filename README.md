@@ -32,7 +32,8 @@ overflowing the elastic buffers, so its figures are a trial only (`runs/release-
 clock report now measures scan_clk in shift mode, which misses both limits of the specification,
 section 11.2 (698.1 ps of insertion and 349.8 ps of skew at SS on run final-11). The flow of
 release 1.3's RTL in one piece (final-11) also missed them for core_clk at SS (353.3 ps and
-84.4 ps). **Release 1.3 stays the last signed-off release**, described below; its RTL is that of
+84.4 ps), and the trial layout make-signoff-3 missed core_clk's insertion at SS (362.0 ps; skew
+70.0 ps), with setup +15.1 ps at SS and hold +5.0 ps at FF after its final stage. **Release 1.3 stays the last signed-off release**, described below; its RTL is that of
 commit 090f681 with the patches of `eco/turnaround/` applied.
 
 The ECO scripts and patches of release 1.3 (`eco/turnaround/`, with its make file and its sign-off
