@@ -115,11 +115,11 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Static IR drop | 3% per rail | VDD 1.23%, VSS 1.73% at 157.3 mW (TT, workload) | met |
 | Port buffers | every data port | every data port buffered (electrical check); the 11 clock ports on their trees | met |
 | Turnaround | 16,000 core cycles | 14,388 (bench run workload) | met |
-| Coverage | 90% lines and branches | 99.45% / 98.61% | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (survivors in `runs/mutants.rst`) | met |
+| Coverage | 90% lines and branches | 99.45% / 98.61% (release 1.2); release 1.4's RTL 99.30% / 98.45% (ci-j) | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (release 1.2; survivors in `runs/mutants.rst`); release 1.4's RTL 26 of 30, 18 of 20 (ci-j): survivors 1, 10, 22, 27 and 100, 102; 10, 22, 27 (the rollback mutant that `make prove-deskew` covers), 100 and 102 as in `runs/mutants.rst`, and mutant 1, new in this draw (the SKP mismatch term of `align_lost` stuck at 0), which no run catches yet | met |
 | Scan flush, 16 chains | every chain | pass, and its failure test | met |
-| Four-state reset run | no unknown control output | pass | met |
-| CI time | about 20 minutes | 531 s with the ECO configuration's part (run ci-h, commit 4e420be, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable; in the main checkout it runs and passes); 574 s in ci-g (commit 8e65bfc, the same conditions); 630 s in ci-f (commit c3bb672, the ECO flow beside it) | met |
+| Four-state reset run | no unknown control output | pass; for release 1.4 the run adds a capture, an evaluation and RESULT reads, on the RTL written by Yosys as multiplexers (ci-j) | met |
+| CI time | about 20 minutes | 614 s for release 1.4's RTL (run ci-j, commit 07d61f1, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable; in the main checkout it runs and passes); 646 s in ci-i (commit 7411370); 531 s in ci-h (release 1.3, commit 4e420be) | met |
 | Flow to GDS | one command | release 1.2 in 7,534 s and release 1.3's ECO in 2,825 s more, from a clean checkout in one command (make-signoff-2, commit 090f681); 7,672 s for release 1.2 in final-9 (commit 77ea017) | met |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, release run signoff-turn-4, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty | met |
 
