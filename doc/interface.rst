@@ -117,6 +117,12 @@ link layer takes a beat in every cycle in which ``os_valid`` is 1. Ordered sets 
 in the order received. Between lanes, the order is round robin among lanes with a complete set, so
 the order of two lanes' sets that complete close together is free.
 
+A loss on a lane ends the alignment before the beats behind it are sent: a write that its elastic
+buffer dropped, or two or more cycles with its ``pipe_valid`` low. The set open at the loss is not
+sent on any lane, and the stream resumes at the next start common to all lanes (specification,
+section 5.1). A lane clock that stops for fewer than about 16 beats is not seen; that lane's set
+across the stop leaves spliced, a limit of the block.
+
 3. Coefficient requests
 =======================
 

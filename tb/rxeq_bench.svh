@@ -3152,6 +3152,35 @@
     reg_expect(ADDR_DSKERR, 32'h0000FFFF, dskerr, "DSKERR after lane 0 resets in searches");
   endtask
 
+  // While the lanes are aligned on the deskew case, lane 6's line skips 5 beats between two
+  // SKPs, so that it reaches the next SKP 5 pops before the others: the SKP mismatch must pulse
+  // error once (DSKERR one higher) and end the alignment, and the lanes must align again at
+  // that SKP, where lane 6 holds (specification, section 5.1). Lane 6's set across the skip is
+  // not judged.
+  localparam int SKIP_LANE   = 6;
+  localparam int SKIP_BEATS  = 5;
+  localparam int SKIP_INDEX  = 20;
+  localparam int SKIP_RESUME = 60;
+
+  task automatic skp_mismatch_after_skip();
+    logic [31:0] dskerr;
+    switch_lanes_on(8'hFF);
+    os_pause();
+    wait_core_cycles(300);
+    reg_read(ADDR_DSKERR, dskerr);
+    wait (stream_index[SKIP_LANE] == SKIP_INDEX);
+    @(posedge rx_clk[SKIP_LANE]);
+    #0.1;
+    stream_index[SKIP_LANE] = (stream_index[SKIP_LANE] + SKIP_BEATS) % case_period[SKIP_LANE];
+    wait_core_cycles(SKIP_RESUME);
+    os_resume(8'hFF);
+    wait_core_cycles(300);
+    os_expect_sets(8'hFF, 4);
+    reg_expect(ADDR_STATUS, 32'h00200000, 32'h00200000, "STATUS deskew aligned again after the SKP mismatch");
+    reg_expect(ADDR_DSKERR, 32'h0000FFFF, dskerr + 32'd1, "DSKERR after one SKP mismatch");
+    os_pause();
+  endtask
+
   task automatic run_deskew_case(input string name);
     load_case(name);
     start_and_reset();
@@ -3160,6 +3189,7 @@
     wait_core_cycles(5000);
     os_final_checks(48);
     search_lane_reset();
+    skp_mismatch_after_skip();
     load_streams("search");
     search_eieos16();
   endtask
