@@ -22,7 +22,8 @@ make-signoff-3  b6bc5c1  the same                                      global pl
 (try 2)                                                                SDC counted 88 pointer stages
 make-signoff-3  c496dc8  the same                                      global placement stopped on a
 (try 3)                                                                removed port buffer
-make-signoff-3  41e9399  the same                                      section 4
+make-signoff-3  41e9399  the same                                      trial layout; SIGNOFF FAIL
+(try 4)                                                                (clocks, record); section 4
 make-signoff-4  165b5aa  the same, port buffers held in placement      global placement stopped:
                                                                        RSZ-3006
 ==============  =======  ============================================  ================================
@@ -89,8 +90,9 @@ the placement's repair then stopped in its first timing-driven iteration::
     [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output1239/A' is dont_touch. Cannot insert a buffer.
     [ERROR RSZ-3006] Failed to insert buffer before loads for net u_regs.u_port.req_wdata\[28\]$_DFFE_PP__QN
 
-Commit ceca13d returned the stage to 41e9399's script. The missing port buffer of ``scan_in[7]``
-is open: the sign-off electrical check asks for a buffer at each switching port (section 4).
+Commit ceca13d returned the stage to 41e9399's script. In try 4 the later repair buffered the net
+of ``scan_in[7]`` again, and the sign-off electrical check found every port buffered (section 4);
+nothing in the flow yet puts back a port buffer that global placement removes.
 
 4. make-signoff-3, try 4 (commit 41e9399)
 =========================================
@@ -141,4 +143,33 @@ both corners (at most 315.4 ps and 23.7 ps). scan_clk in shift mode: 695.9 ps an
 The layout picture is ``release-1.4/make-signoff-3-layout.png`` (71,015 instances, no router
 marker): the placement keeps release 1.2's regions.
 
-SIGNOFF_MS3
+The whole sign-off run of ``make signoff`` (part signoff-run, 8 jobs) ended::
+
+    SIGNOFF FAIL rxeq (not signed off): 26 passed; failed: clocks, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+- clocks: clock-pin slew at TT 70.82 ps against 60 ps at ``u_deskew.slot_data[991]``, 15 of
+  15,858 pins over, in both modes; every port-skew item passed.
+- record: cell area 11,571 um2 against the recorded 11,314 (within 226), and 17,344 excepted
+  endpoints against 17,053; the record holds release 1.2's figures, and a new release records
+  its own with ``--record``.
+- Passed among the 26: equiv, rtl, crossings (the drop flag's new synchroniser entry among
+  them), gatesim, slack (setup +15.093 ps at SS), electrical (its port_buffers item: 0 ports
+  meet logic with no buffer or pad between, although global placement had removed
+  input1005 of ``scan_in[7]``; the placement's repair had buffered that net again), drc, lvs, ir.
+- Not applicable: lock (the clone has no locked limits), frozen, antenna, rebuilt, levels,
+  faults.
+
+The project's clock report part failed on core_clk at SS, as in the table above. The run was
+ended before its remaining parts (the Gray report, the failure tests, metrics and the scan
+flush) at the session's landing time; they have no result.
+
+5. What the next layout needs
+=============================
+
+- The RTL of the current commit, with the buffer-level search limit and the gap flag: its
+  floorplan stage fills 53.3% of the core, above 53%.
+- core_clk's tree: insertion at SS above 350 ps in final-11 and in this trial, and clock-pin
+  slew at TT over 60 ps on 15 deskew slot pins.
+- scan_clk in shift mode: both limits missed by far; the scan_clk net to the ten muxes is not
+  balanced.
+

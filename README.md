@@ -21,7 +21,7 @@ these has a test that fails on release 1.3's RTL: bench runs rate8 and deskew (f
 stopped_clock (3, 5), reset_lengths (6), and the four-state reset run with a capture and an
 evaluation (7). A stop of a lane's clock shorter than about 16 beats loses line beats that nothing
 in the block sees (specification, section 5.1). Measured on this commit's RTL: bench 24 of 24
-items and four-state reset run pass (commit 0d89c74); CI: see the CI row of the targets table. A floorplan stage of this RTL
+items and four-state reset run pass; CI run ci-k on commit caa8444 passes in 584 s. A floorplan stage of this RTL
 fills 53.3% of the locked core, above the specification's 53% (52.9% without fault 3's gap flag):
 a miss, listed in `signoff/pending`.
 
@@ -33,7 +33,10 @@ clock report now measures scan_clk in shift mode, which misses both limits of th
 section 11.2 (698.1 ps of insertion and 349.8 ps of skew at SS on run final-11). The flow of
 release 1.3's RTL in one piece (final-11) also missed them for core_clk at SS (353.3 ps and
 84.4 ps), and the trial layout make-signoff-3 missed core_clk's insertion at SS (362.0 ps; skew
-70.0 ps), with setup +15.1 ps at SS and hold +5.0 ps at FF after its final stage. **Release 1.3 stays the last signed-off release**, described below; its RTL is that of
+70.0 ps), with setup +15.1 ps at SS and hold +5.0 ps at FF after its final stage; its whole
+sign-off run gave SIGNOFF FAIL with 26 checks passed (equiv, rtl, crossings, gatesim, slack,
+electrical, drc and lvs among them) and two failed: clocks (clock-pin slew at TT 70.8 ps on 15
+deskew slot pins, limit 60 ps) and record (release 1.2's recorded figures). **Release 1.3 stays the last signed-off release**, described below; its RTL is that of
 commit 090f681 with the patches of `eco/turnaround/` applied.
 
 The ECO scripts and patches of release 1.3 (`eco/turnaround/`, with its make file and its sign-off
@@ -115,11 +118,11 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Static IR drop | 3% per rail | VDD 1.23%, VSS 1.73% at 157.3 mW (TT, workload) | met |
 | Port buffers | every data port | every data port buffered (electrical check); the 11 clock ports on their trees | met |
 | Turnaround | 16,000 core cycles | 14,388 (bench run workload) | met |
-| Coverage | 90% lines and branches | 99.45% / 98.61% (release 1.2); release 1.4's RTL 99.30% / 98.45% (ci-j) | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (release 1.2; survivors in `runs/mutants.rst`); release 1.4's RTL 26 of 30, 18 of 20 (ci-j): survivors 1, 10, 22, 27 and 100, 102; 10, 22, 27 (the rollback mutant that `make prove-deskew` covers), 100 and 102 as in `runs/mutants.rst`, and mutant 1, new in this draw (the SKP mismatch term of `align_lost` stuck at 0); run deskew now makes a SKP mismatch while aligned, which fails with that mutant applied to a copy of the RTL (commit 0d13231), but the sign-off mutants check has not run again since | met |
+| Coverage | 90% lines and branches | 99.45% / 98.61% (release 1.2); release 1.4's RTL 99.47% / 98.68% (ci-k) | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (release 1.2; survivors in `runs/mutants.rst`); release 1.4's RTL 27 of 30, 18 of 20 (ci-k): survivors 10, 22, 27 (the rollback mutant that `make prove-deskew` covers), 100 and 102, the kinds that `runs/mutants.rst` gives reasons for. In ci-j's draw mutant 1 (the SKP mismatch term of `align_lost` stuck at 0) survived; run deskew now makes a SKP mismatch while aligned and catches it | met |
 | Scan flush, 16 chains | every chain | pass, and its failure test | met |
-| Four-state reset run | no unknown control output | pass; for release 1.4 the run adds a capture, an evaluation and RESULT reads, on the RTL written by Yosys as multiplexers (ci-j) | met |
-| CI time | about 20 minutes | 614 s for release 1.4's RTL (run ci-j, commit 07d61f1, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable; in the main checkout it runs and passes); 646 s in ci-i (commit 7411370); 531 s in ci-h (release 1.3, commit 4e420be) | met |
+| Four-state reset run | no unknown control output | pass; for release 1.4 the run adds a capture, an evaluation and RESULT reads, on the RTL written by Yosys as multiplexers (ci-k) | met |
+| CI time | about 20 minutes | 584 s for release 1.4's RTL (run ci-k, commit caa8444, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable; in the main checkout it runs and passes); 614 s in ci-j, 646 s in ci-i; 531 s in ci-h (release 1.3, commit 4e420be) | met |
 | Flow to GDS | one command | release 1.2 in 7,534 s and release 1.3's ECO in 2,825 s more, from a clean checkout in one command (make-signoff-2, commit 090f681); 7,672 s for release 1.2 in final-9 (commit 77ea017) | met |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, release run signoff-turn-4, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty | met |
 
@@ -189,6 +192,27 @@ Closed in the closure pass (`runs/runs.rst` lists the runs):
   difference between two machines was a misreading; the release 1.3 table now lists both.
 
 Open:
+
+- Release 1.4 (`signoff/pending`): no layout of its RTL and no `make signoff` of it; utilisation
+  at the floorplan 53.3% against 53%; core_clk's tree over 350 ps at SS and over 60 ps of clock
+  slew at TT in the trial; scan_clk over both limits in shift mode.
+- Release 1.4's deskew: the search releases a holding lane at 10 entries of its elastic buffer
+  as the read side sees them. 10 was chosen from bench runs (11 dropped one write, 9 and 10 none),
+  so the margin at 16 GT/s is about one beat; the derivation in the specification, section 4, is
+  an estimate, not a proof. 8 beats of skew is run at 8 GT/s only (0 to 8 beats); the 16 GT/s
+  case holds about 7.5. A clock stop of fewer than about 16 beats loses beats that nothing sees
+  (specification, section 5.1); no test covers it. The dropped-write flag can stand for one
+  rx_clk cycle, which the synchroniser can miss; the entry's gap flag then ends the alignment
+  later. The lane-reset sweep of run deskew meets the issue's window at one of its 16 points,
+  and nothing in the bench checks that it still does.
+- Release 1.4's fault 7 test relies on the four-state run reading the RTL as Yosys writes it
+  (multiplexers); Icarus alone passes the old RTL. The fault 5 test cannot show whether the
+  first synchroniser stage took the toggle before rx_clk7 stopped.
+- Release 1.4's documents: the specification's sections 13 (changes after freeze) and 14.1 (the
+  reset-case table) and the design review do not list the repairs yet.
+- Global placement can remove a port buffer (input1005 of `scan_in[7]` in the trial); the stage
+  names it and goes on, and nothing puts it back, though the trial's later repair buffered the
+  net again and the electrical check passed.
 
 - final-9's `make signoff` (commit 77ea017, clean checkout) had every part but the last passed;
   its last part, the scan flush's failure test, was ended unfinished at the session's landing
