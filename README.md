@@ -36,7 +36,9 @@ release 1.3's RTL in one piece (final-11) also missed them for core_clk at SS (3
 70.0 ps), with setup +15.1 ps at SS and hold +5.0 ps at FF after its final stage; its whole
 sign-off run gave SIGNOFF FAIL with 26 checks passed (equiv, rtl, crossings, gatesim, slack,
 electrical, drc and lvs among them) and two failed: clocks (clock-pin slew at TT 70.8 ps on 15
-deskew slot pins, limit 60 ps) and record (release 1.2's recorded figures). **Release 1.3 stays the last signed-off release**, described below; its RTL is that of
+deskew slot pins, limit 60 ps) and record (release 1.2's recorded figures). The release 1.4 figures here come from runs ci-k (commit caa8444), make-signoff-3 (41e9399) and
+final-11 (fde1cfe), as each names; the commits after caa8444 change records and documents only.
+**Release 1.3 stays the last signed-off release**, described below; its RTL is that of
 commit 090f681 with the patches of `eco/turnaround/` applied.
 
 The ECO scripts and patches of release 1.3 (`eco/turnaround/`, with its make file and its sign-off
