@@ -163,7 +163,24 @@ The project's clock report part failed on core_clk at SS, as in the table above.
 ended before its remaining parts (the Gray report, the failure tests, metrics and the scan
 flush) at the session's landing time; they have no result.
 
-5. What the next layout needs
+5. Floorplan of the final RTL
+=============================
+
+fp-1 and fp-2 are ``make floorplan BUILD=... THREADS=4`` in a scratch worktree of the named
+commit, run to read the utilisation of each RTL without a whole flow:
+
+=====  =======  ================================================  ======================
+Run    Commit   RTL                                               Floorplan
+=====  =======  ================================================  ======================
+fp-1   7411370  faults 1, 2 and 4 to 7 repaired                   cells 9,954.3 um2,
+                                                                  52.9% of the core
+fp-2   0d89c74  fault 3 too (gap flag, 16 entries a lane)         cells 10,058.8 um2,
+                                                                  53.3%: MISSED
+=====  =======  ================================================  ======================
+
+Macros are 5,196.6 um2 in both. The RTL of the later commits is fp-2's.
+
+6. What the next layout needs
 =============================
 
 - The RTL of the current commit, with the buffer-level search limit and the gap flag: its

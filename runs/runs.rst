@@ -131,6 +131,10 @@ ci-i       7411370  ci         -           -         -          -          -    
                                                                                                      fresh clone, empty HOME
 ci-j       07d61f1  ci         -           -         -          -          -         -               CI PASS, 614 s,
                                                                                                      fresh clone, empty HOME
+fp-1       7411370  floorplan  -           -         -          -          -         15,151          52.9% of the core;
+                                                                                                     faults 1, 2, 4-7
+fp-2       0d89c74  floorplan  -           -         -          -          -         15,255          53.3% of the core
+                                                                                                     (miss); fault 3 in
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
@@ -152,7 +156,7 @@ the main checkout, while a flow run used 4 to 8 of the 15 cores beside it. ci-d 
 outside the main checkout, on the machine that replaced the earlier one; there the lock check
 found no locked limits to compare and was not applicable, and every other part passed.
 final-10 and the ECO runs turn-1 to turn-6, make-signoff-1 and make-signoff-2 are in ``runs/final-10.rst`` and ``runs/turn.rst``;
-final-11, make-signoff-3 and make-signoff-4 are in ``runs/release-1.4.rst`` (area there is cells at scan size and macros at
+final-11, make-signoff-3, make-signoff-4, fp-1 and fp-2 are in ``runs/release-1.4.rst`` (area there is cells at scan size and macros at
 the floorplan); ci-i and ci-j are ``.ci/run`` with an empty HOME in fresh clones;
 ci-f is ``.ci/run`` with an empty HOME in a fresh clone of commit c3bb672, beside the ECO's flow;
 ci-g the same for commit 8e65bfc (the ECO's spacing stage and the coupling reader's failure test

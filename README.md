@@ -22,7 +22,7 @@ stopped_clock (3, 5), reset_lengths (6), and the four-state reset run with a cap
 evaluation (7). A stop of a lane's clock shorter than about 16 beats loses line beats that nothing
 in the block sees (specification, section 5.1). Measured on this commit's RTL: bench 24 of 24
 items and four-state reset run pass; CI run ci-k on commit caa8444 passes in 584 s. A floorplan stage of this RTL
-fills 53.3% of the locked core, above the specification's 53% (52.9% without fault 3's gap flag):
+(run fp-2) fills 53.3% of the locked core, above the specification's 53% (52.9% without fault 3's gap flag, fp-1):
 a miss, listed in `signoff/pending`.
 
 No layout of this RTL has been made: release 1.4's layout and its `make signoff` from a clean
@@ -112,7 +112,7 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Insertion delay, every domain, SS and FF | 350 ps | core_clk 341.9 / 215.8 ps (SS / FF); rx_clk0 279.4 / 152.5; rx_clk1 309.2 / 165.9; rx_clk2 231.1 / 129.2; rx_clk3 317.8 / 171.0; rx_clk4 248.8 / 138.0; rx_clk5 284.1 / 157.9; rx_clk6 237.9 / 132.9; rx_clk7 272.9 / 150.6; reg_clk 166.5 / 87.8 (`runs/final-8/clock_report.txt`); scan_clk in shift mode: not measured on release 1.2 or 1.3 (databases gone), 698.1 / 407.9 ps on run final-11 | missed for scan_clk; met for the ten functional clocks |
 | Skew, every domain, SS and FF | 80 ps | core_clk 61.3 / 45.3 ps (SS / FF); rx_clk0 49.0 / 24.1; rx_clk1 52.7 / 28.0; rx_clk2 20.8 / 11.8; rx_clk3 40.2 / 25.9; rx_clk4 21.5 / 13.0; rx_clk5 30.9 / 21.7; rx_clk6 23.3 / 14.6; rx_clk7 22.3 / 12.6; reg_clk 11.8 / 8.9 (final-8); scan_clk in shift mode: not measured on release 1.2 or 1.3, 349.8 / 207.6 ps on run final-11 (`runs/release-1.4/final-11-summary.txt`) | missed for scan_clk; met for the ten functional clocks |
 | Gray buses: data path / spread | 700 ps / 150 ps | worst 222.6 ps / 121.7 ps at SS, with the common-path credit (`runs/final-8/gray_report.txt`) | met |
-| Utilisation at the floorplan | 53% | 52.7% in the fixed outline, ABC's buffers out; 58.2% of the core after routing (release 1.2); release 1.4's RTL: 53.3% (floorplan stage at commit 0d89c74) | met for release 1.2 and 1.3; missed for release 1.4 |
+| Utilisation at the floorplan | 53% | 52.7% in the fixed outline, ABC's buffers out; 58.2% of the core after routing (release 1.2); release 1.4's RTL: 53.3% (run fp-2, floorplan stage at commit 0d89c74) | met for release 1.2 and 1.3; missed for release 1.4 |
 | Die area (locked goal) | at most 30,130 um2 | 158.49 x 190.08 um = 30,125.8 um2 | met |
 | Aspect ratio, west edge long | <= 1.3 | 1.205, lane pins on the west edge | met |
 | Signal layers | M2 to M7 | wires on M2 to M7 only | met |
