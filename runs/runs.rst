@@ -134,7 +134,7 @@ ci-j       07d61f1  ci         -           -         -          -          -    
 fp-1       7411370  floorplan  -           -         -          -          -         15,151          52.9% of the core;
                                                                                                      faults 1, 2, 4-7
 fp-2       0d89c74  floorplan  -           -         -          -          -         15,255          53.3% of the core
-                                                                                                     (miss); fault 3 in
+                                                                                                     (miss); with fault 3
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
