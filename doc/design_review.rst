@@ -193,3 +193,90 @@ ECO-8  New flops on a clock leaf clock its other flops       minor     Leaves ar
        the ``trn_*`` input registers, at 0 ps of minimum               delay; paths through a loaded leaf count as   of runs final-8 and turn-5
        input delay, stand beside the new cells.                        touched.
 =====  ====================================================  ========  ============================================  ==========================================
+
+5. Release 1.4 repairs
+======================
+
+Simulations of release 1.3 (release 1.2's RTL with ECO 1) at the block's ports showed seven
+faults. R14-1 to R14-7 are those faults in their order, each failing case as the simulation showed
+it. The fixes are in the RTL of release 1.4 (specification, section 13). Each fix has a bench test,
+and the commit that made the fix records that test failing on release 1.3's RTL. Bench runs are
+named by their ``+test`` argument and checks by the bench task that makes them. No layout of
+release 1.4's RTL has been signed off; the table covers the RTL and the bench only.
+
+R14-1 to R14-4 lose or corrupt ordered sets on ``os_`` and are serious. R14-7 is serious because
+the four-state check of the requirements fails, and in silicon ``bc_first`` can pulse before the
+first pass with the pass control following it. R14-5 is minor because the misplaced window is an
+abandoned one, which no evaluation reads, though a CAPTURE read of the other slot returns it.
+R14-6 is minor because it occurs only around a register port reset, and a host that takes
+``rp_rdata`` only with ``rp_ack`` does not see it.
+
+The following table lists each finding, its fix and what covers it.
+
+=====  ====================================================  ========  ============================================  ==========================================
+ID     Failing case                                          Severity  Fix                                           Covered by
+=====  ====================================================  ========  ============================================  ==========================================
+R14-1  At 8 GT/s, all lanes on, lane 1 leading by 6 beats,   serious   Each elastic buffer's read side registers     bench run rate8, ``search_with_lead``:
+       ``trn_lane_en`` to 00h and back to FFh in the data              ``rlimit`` at 10 entries or more. The search  lane 1 leading by 0 to 8 beats at 8 GT/s;
+       blocks. Lane 1 held at the next start (block 45);               starts again when a lane that does not hold   every lane must start at the EIEOS and
+       the other seven lanes each dropped a beat every 2.25            drops a beat while a holding lane's buffer    send every set after it. Fails on release
+       core cycles, so the search timed out after 12 core              flags ``rlimit``; the count ``search_count``  1.3's RTL at a lead of 6 beats. At 16 GT/s
+       cycles, about five beats of each, and dropped lane              is gone (specification, sections 4 and 5.1).  the bench's largest skew is about 7.5
+       1's start, and again at later starts. The deskew                                                              beats (deskew case).
+       aligned at block 66, or not for 2 us and more, and
+       lost every ordered set in between.
+R14-2  At 16 GT/s, the deskew searching: rx_rst_n6 low for   serious   R14-1's fix. The limit is the holding lane's  bench run deskew, ``search_lane_reset``:
+       20.7 ns while an EIEOS reached the other seven                  own buffer level, which no change of          rx_rst_n0 low for 20 ns at 16 points 1 ns
+       lanes. They aligned at it; lane 6's admission ended             ``lane_on``, restart or backlog clears        apart around the return to a search; every
+       the alignment and restarted the count from 0 while              (specification, section 5.1). The derivation  lane must send every set, DSKERR
+       they still held, so their elastic buffers filled and            of the 10 entries against the 16              unchanged. Fails on release 1.3's RTL
+       dropped writes. After the lanes aligned at the next             (specification, section 4) is an estimate,    (spliced TS1s, lost sets). In the runs of
+       SKP, lane 2 sent a TS1 spliced from two blocks, lane            not a proof.                                  the fix one point met the case of the
+       0 lost a block and DSKERR read 1. About one lane                                                              seven lanes aligning in the cycle of lane
+       reset in a hundred near a start did this.                                                                     0's admission; no check keeps a point
+                                                                                                                     there.
+R14-3  At 16 GT/s, lanes aligned on back-to-back TS1s:       serious   Entry bit 19, the gap flag, is set on a beat  bench run stopped_clock,
+       rx_clk3 stopped for 200 to 800 ns, or                           after two or more rx_clk cycles with          ``stall_while_aligned``: rx_clk3 stopped
+       ``pipe3_valid`` low for 100 to 600 ns. The other                ``pipe_valid`` low, and on the first write    for 260, 520 and 780 ns, ``pipe3_valid``
+       lanes' buffers dropped writes with no trace; after              taken after a dropped write (``wdropped``,    low for 6, 100, 350 and 600 ns; only sets
+       the restart the deskew popped all lanes in step, and            which also crosses to core_clk as             as received, aligned again with 4 sets a
+       lane 0 sent TS1s whose last symbols came from a                 ``rdropped``). While aligned, a flagged head  lane within 450 core cycles, DSKERR
+       later TS1 until the next SKP mismatch; after the                or a rise of ``rdropped`` on a lane that      unchanged. Fails on release 1.3's RTL. A
+       ``pipe_valid`` gap lane 3 sent a TS1 whose last beat            takes part ends the alignment without an      stop shorter than about 16 beats is a
+       came from another block.                                        error pulse (specification, sections 4 and    limit of the block (specification, section
+                                                                       5.1).                                         5.1); no run makes it.
+R14-4  At 16 GT/s, lanes aligned at SKPs, then               serious   An EIEOS start has a first beat of FF00h      bench run deskew, ``search_eieos16`` on
+       ``trn_lane_en`` from FFh to FDh with no SKP for a               (8.0 GT/s) or 0000h (16.0 GT/s); both are     the search case (a 16.0 GT/s EIEOS 32
+       while; 12 blocks later a 16.0 GT/s EIEOS (00h 00h               taken at either rate (specification, section  beats after a SKP): STATUS bit 21 at 1
+       FFh FFh ...) on all lanes, the next SKP 60 blocks               5.1).                                         before the next SKP, every lane starting
+       after it. The deskew compared the first beat with                                                             at the EIEOS and sending the TS1s after
+       FF00h only: STATUS bit 21 read 0 after the EIEOS,                                                             it. Fails on release 1.3's RTL.
+       the EIEOS and the TS1s after it were not sent, and
+       the deskew aligned at the SKP.
+R14-5  Lanes 1 and 7 on; capture 0 (slot 0) evaluated. In    minor     ``cap_slot`` is one bit a lane, set to the    bench run stopped_clock,
+       capture 1 rx_clk7 stopped after the start toggle                accepted capture's slot one core cycle        ``late_window_slot``: the failing case;
+       changed, before lane 7 took it; lane 7 was abandoned            before that lane's start toggle and only      slot 0 of lane 7 must keep capture 0's
+       and stayed busy. Capture 2 flipped the shared                   when the lane is started, so a busy lane's    window, slot 1 must hold a window of lane
+       ``cap_slot`` to 0. When rx_clk7 returned, lane 7                bit holds. The shared slot is the core        7's stream, STATUS bit 17 reads 0, 1, 0.
+       wrote capture 1's window into rows 0 to 63, over                register ``capture_slot`` (specification,     Fails on release 1.3's RTL. The run cannot
+       capture 0's, and ``cap_waddr[6]`` could sample the              section 3.2).                                 show whether lane 7's first synchroniser
+       bit as it changed.                                                                                            stage took the toggle before rx_clk7
+                                                                                                                     stopped.
+R14-6  (a) A read of a core address in flight, reg_rst_n     minor     The port's reset gates ``idle_req`` and       the bench's ``rp_rdata`` monitor in every
+       falling in the reg_clk cycle in which its                       ``core_done``, so no local answer, start,     run, and bench run reset_lengths,
+       acknowledge toggle returned: at the next edge                   refusal of a new access or core answer        ``sweep_reg_reset_answer``: cases (a) and
+       ``rp_ack`` stayed 0 and ``rp_rdata`` showed the read            happens while it holds, and ``rp_rdata``      (b). Run reset_lengths fails on release
+       data for one cycle. (b) ``rp_req`` held high with               loads 0 in every cycle in which ``rp_ack``    1.3's RTL.
+       address 0001h across the release: ``rp_rdata``                  is held at 0.
+       showed REG_ST with ``rp_ack`` 0. The interface
+       document, section 4.1, has ``rp_rdata`` 0 in every
+       cycle without ``rp_ack``.
+R14-7  Four-state RTL simulation (Icarus) from an unknown    serious   ``bc_first`` and ``bc_last`` are gated by     four-state run (``make xreset``), now with
+       state: all resets at their minimum lengths, then a              ``r2_live``, so they are 0 until a pass has   a capture of all lanes, its evaluation and
+       capture of all lanes, its evaluation and RESULT                 loaded R2 and between passes.                 RESULT reads, on the RTL as Yosys writes
+       reads. ``creq_valid`` was unknown from 3.69 us,                                                               it (specification, section 14.1). Fails on
+       after the first pass started, to the end, and                                                                 release 1.3's RTL (no request taken,
+       ``rp_ack`` and ``rp_rdata`` on a RESULT read at 16.2                                                          ``rp_rdata`` unknown); read by Icarus
+       us: ``bc_first`` followed ``r2_first``, which has no                                                          directly, that RTL passes the run.
+       reset and is loaded only by a pass.
+=====  ====================================================  ========  ============================================  ==========================================
