@@ -402,18 +402,24 @@ proc worst_slew {pins} {
   return $worst
 }
 
-proc size_gate_leaves {leaves far sizes gate_sizes slew_max} {
-  # A far gate's leaf that the largest size cannot make meet the limit beside
-  # its gate moves halfway to its sinks' centroid, then to it. A leaf that
-  # the largest size cannot make meet the limit at the centroid splits its
-  # sinks in two halves, each with a leaf of its own; all are sized again
-  # once the new wires are estimated.
+proc size_gate_leaves {leaves far sizes gate_sizes slew_max sink_slew_max} {
+  # A far gate's leaf that the largest size cannot make meet the sink limit
+  # beside its gate moves halfway to its sinks' centroid, then to it. A leaf
+  # that the largest size cannot make meet the sink limit at the centroid
+  # splits its sinks in two halves, each with a leaf of its own at its
+  # half's centroid, and both halves are tried again, down to
+  # clock_gate_leaf_min_sinks sinks; all are sized again once the new wires
+  # are estimated. The gate's own limit, at its leaves' inputs, is slew_max.
+  global clock_gate_leaf_min_sinks
   set split 0
   set moved 0
-  foreach leaf $leaves {
+  set queue $leaves
+  while {[llength $queue] > 0} {
+    set leaf  [lindex $queue 0]
+    set queue [lrange $queue 1 end]
     set gate [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
     size_gate $gate [list $leaf] $gate_sizes $slew_max
-    set met [size_leaf $leaf $sizes $slew_max 0]
+    set met [size_leaf $leaf $sizes $sink_slew_max 0]
     if {!$met && [dict exists $far [$leaf getName]]} {
       lassign [dict get $far [$leaf getName]] gate_point centre
       set halfway [list [expr {([lindex $gate_point 0] + [lindex $centre 0]) / 2}] \
@@ -421,21 +427,26 @@ proc size_gate_leaves {leaves far sizes gate_sizes slew_max} {
       foreach point [list $halfway $centre] {
         move_leaf $leaf $point
         size_gate $gate [list $leaf] $gate_sizes $slew_max
-        set met [size_leaf $leaf $sizes $slew_max 0]
+        set met [size_leaf $leaf $sizes $sink_slew_max 0]
         if {$met} {
           break
         }
       }
       incr moved
     }
-    if {!$met} {
-      set halves [split_halves [input_loads [[$leaf findITerm Y] getNet]]]
-      set name   [$leaf getName]_split
+    set sinks [input_loads [[$leaf findITerm Y] getNet]]
+    if {!$met && [llength $sinks] >= 2 * $clock_gate_leaf_min_sinks} {
+      set halves [split_halves $sinks]
+      set name   [$leaf getName]_s$split
       set other  [place_buffer $name [lindex $sizes end] [centroid [lindex $halves 1]]]
       set net    [clock_net ${name}_net]
       [$other findITerm Y] connect $net
       move_loads [lindex $halves 1] $net
       [$other findITerm A] connect [[$leaf findITerm A] getNet]
+      move_leaf $leaf [centroid [lindex $halves 0]]
+      estimate_cell_nets $other
+      dict unset far [$leaf getName]
+      lappend queue $leaf $other
       incr split
     }
   }
@@ -460,7 +471,7 @@ proc size_gate_leaves {leaves far sizes gate_sizes slew_max} {
     set group    [lmap iterm [input_loads $gate_net] {$iterm getInst}]
     size_gate $gate $group $gate_sizes $slew_max
     foreach member $group {
-      if {![size_leaf $member $sizes $slew_max 1]} {
+      if {![size_leaf $member $sizes $sink_slew_max 1]} {
         lappend unmet [$member getName]
       }
       dict incr sized [[$member getMaster] getName]

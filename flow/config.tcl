@@ -114,8 +114,17 @@ set clock_gate_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75
                              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_gate_sizes        {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
                              ICGx5_ASAP7_75t_L}
-# Slew limit at small-gate leaf inputs and sinks, ps at SS: keeps TT under the 60 ps clock limit
+# Slew limit at small-gate leaf inputs, ps at SS: keeps TT under the 60 ps clock limit
 set clock_gate_slew_max     50
+# Slew limit at the sinks of small-gate leaves, ps at SS with the tree stage's
+# estimated wires. The router's wires to 16 spread flops are slower than the
+# estimate: in run make-signoff-3 the routed slew at SS was up to 1.59 times the
+# estimate (75.5 ps against 47.5 on 16 deskew flops, 70.8 ps at TT, over the
+# 60 ps clock-pin limit), and wire-dominated nets differ little between SS and TT.
+# 36 x 1.59 = 57 ps.
+set clock_gate_sink_slew_max 36
+# A leaf that misses the sink limit splits its sinks in halves down to this many a leaf
+set clock_gate_leaf_min_sinks 2
 # Macro leaf slew limit at SS, ps, for the 60 ps clock-pin limit at TT: 64.2 at SS gave 58.9 at TT, 79.8 gave 66.9
 set clock_leaf_slew_max     65
 # Pad cell, and mean-arrival gap in ps below which a tap or large gate gets no pad

@@ -79,7 +79,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lassign [size_gate_leaves $gate_leaves $far_leaves $clock_gate_leaf_buffers $clock_gate_sizes \
-  $clock_gate_slew_max] gate_sizes leaves_unmet gate_splits far_moved small_gates_unmet
+  $clock_gate_slew_max $clock_gate_sink_slew_max] gate_sizes leaves_unmet gate_splits far_moved small_gates_unmet
 
 # Tap and root merge
 # A merged tap or gate takes the smallest size that keeps the slew at its
@@ -105,7 +105,7 @@ set out [open $report_file a]
 foreach line [concat $trunk_report $balance_report] {
   puts $out "trunk $line"
 }
-puts $out "small clock gates and their leaf buffers: $gate_sizes; $gate_splits groups split in two"
+puts $out "small clock gates and their leaf buffers: $gate_sizes; $gate_splits leaf splits in halves"
 puts $out "gate leaf buffers beside a gate over $clock_gate_far_um um from its flops: [dict size $far_leaves], $far_moved of them moved towards their flops"
 puts $out "taps and gates that took their tree's root buffer: [llength $merged_taps]"
 foreach tap $merged_taps {
@@ -115,7 +115,7 @@ if {[llength $taps_unmet] > 0} {
   puts $out "taps and gates over $clock_gate_slew_max ps at their loads with the largest size: [join $taps_unmet {, }]"
 }
 if {[llength $leaves_unmet] > 0} {
-  puts $out "gate leaf buffers over $clock_gate_slew_max ps at their sinks with the largest size: [llength $leaves_unmet], first [lindex $leaves_unmet 0]"
+  puts $out "gate leaf buffers over $clock_gate_sink_slew_max ps at their sinks with the largest size: [llength $leaves_unmet], first [lindex $leaves_unmet 0]"
 }
 if {[llength $small_gates_unmet] > 0} {
   puts $out "small gates over $clock_gate_slew_max ps at their leaf inputs with the largest size: [llength $small_gates_unmet], first [lrange $small_gates_unmet 0 4]"
