@@ -107,8 +107,11 @@ set clock_gate_direct_max   24
 # has its leaf buffer beside it, or halfway, where the slew limit allows:
 # the gate then drives a short net and the leaf the long one (run cts-5C)
 set clock_gate_far_um       30
-# Most small-gate clock pins on one cluster buffer below a gate tap
-set clock_gate_cluster_max  24
+# Most small-gate clock pins on one cluster buffer below a gate tap. With 24, the
+# slowest branch's cluster buffer drove 22 gates (64.5 fF, 65 ps of slew at SS) and
+# its ICGx5 took 66.7 ps; with 12 that branch's mean arrival fell from 355.7 to
+# 349.8 ps (tree-stage runs e1 and e3 on make-signoff-5's placement)
+set clock_gate_cluster_max  12
 # Sizes tried for gate leaf buffers and for small gates, smallest first
 set clock_gate_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
                              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
