@@ -190,3 +190,56 @@ Macros are 5,196.6 um2 in both. The RTL of the later commits is fp-2's.
 - scan_clk in shift mode: both limits missed by far; the scan_clk net to the ten muxes is not
   balanced.
 
+
+7. Tree-stage runs e1 to e4
+===========================
+
+The sign-off run of make-signoff-3 failed the clocks check on one net: the leaf buffer
+``clkgate_leaf_41606`` (BUFx16f), below the clock gate of 16 deskew slot flops, drove them over
+a box of 16.1 x 39.7 um from a point beside that box, and the routed wire gave 75.5 ps of slew at
+SS and 70.8 ps at TT at the farthest flop, against 60 ps at TT. The tree stage had sized that leaf
+for 47.5 ps, its estimate on placement wires, within the stage's limit of 50 ps. Over the 297
+small-gate leaves of that run, the routed slew at SS was 0.62 to 1.59 times the tree stage's
+estimate (median 1.05); the clock wire layer of the estimate (M2, M3, M5 or the platform's
+figure) changed the estimate by less than 0.3 ps. Eight leaves had more than 58 ps at SS after
+routing. The estimate, not the leaf's size or place alone, is what the limit must allow for.
+
+The tree stage now holds the sinks of a small-gate leaf to 36 ps at SS on estimated wires
+(36 x 1.59 = 57 ps), and a leaf that misses it at its largest size splits its sinks in halves,
+each half with a leaf at its centroid, down to two sinks a leaf; the gate keeps its limit of
+50 ps at its leaves' inputs (commit b30b71d).
+
+The runs below are the tree stage alone (``flow/cts.tcl``, 4 threads) on make-signoff-5's placed
+database (commit 44a776e, the final RTL), each from a worktree of the named branch. Base is
+make-signoff-5's own tree stage. Mean is the mean late arrival at SS of the slowest branch
+(``core_tap_gates_q1``, the small gates of one quadrant, 1,366 clock pins), to which the stage
+pads every other tap; the clock report columns are the project's clock report on the tree
+stage's database with placement parasitics, core_clk at SS.
+
+=====  ========================================  =========  =======  =======  ==========  =========
+Run    Change                                    Mean of    Leaf     Hold     core_clk    Repaired
+                                                 slowest    splits   buffers  insertion   setup SS
+                                                 branch                       / skew
+=====  ========================================  =========  =======  =======  ==========  =========
+base   none (commit 44a776e)                     354.6 ps   4        1,418    384.2 ps /  +9.6 ps
+                                                                              61.8 ps
+e1     sink limit 36 ps, repeated halving        355.7 ps   63       1,467    384.2 ps /  +10.5 ps
+                                                                              61.9 ps
+e2     e1 and BUFx16f for the tree builder       355.7 ps   63       1,886    381.5 ps /  +10.2 ps
+                                                                              59.3 ps
+e3     e1 and at most 12 gates a cluster buffer  349.8 ps   63       1,546    387.2 ps /  +9.7 ps
+       (24 before)                                                            62.6 ps
+e4     e3 and BUFx24 cluster buffers             352.6 ps   63       1,477    384.2 ps /  +1.6 ps
+                                                                              70.7 ps
+=====  ========================================  =========  =======  =======  ==========  =========
+
+In e1 the slowest branch's latest flop, ``u_deskew.slot_data[1692]``, had its clock at 380.2 ps:
+the scan clock mux and the small-gate root at 82.2 ps, two trunk repeaters and the tap at
+222.2 ps, a cluster buffer driving 22 gates (64.5 fF, 65 ps of slew) at 261.8 ps, an ICGx5 at
+328.5 ps, its leaf at 376.2 ps. With at most 12 gates a cluster (e3) that branch's mean fell by
+5.9 ps, but another small-gate branch rose and the latest clock pin came 3.0 ps later; BUFx24
+cluster buffers (e4) gained nothing on the slowest branch and cost setup; a BUFx16f in the tree
+builder's list (e2) took 2.7 ps off the latest clock pin and added 419 hold buffers. The sink limit is e1's purpose and the cluster limit of e3 went into commit b8836d3 with
+it; neither brings core_clk's insertion at SS near 350 ps, which stays a miss: the small-gate
+branch has a trunk of three hops and four levels below its tap, and the balance pads every other
+branch to its mean. The routed result of both changes is make-signoff-6's (section 9).
