@@ -207,15 +207,17 @@ SHIFT_SDC   := constraints/rxeq_shift.sdc
 STAGE       ?= cts
 PARASITICS  ?= placement
 REPORT_SPEF  = $(BUILD)/reports/$(STAGE).spef
-clock_report gray_report: $(LIB_DIR)/done
-	@mkdir -p $(BUILD)/reports
-	@if [ "$(PARASITICS)" = extracted ] && \
+EXTRACT_REPORT_SPEF = \
+	@mkdir -p $(BUILD)/reports; \
+	if [ "$(PARASITICS)" = extracted ] && \
 	    { [ ! -f $(REPORT_SPEF) ] || [ $(BUILD)/$(STAGE).odb -nt $(REPORT_SPEF) ]; }; then \
 	  echo "$@: extracting $(REPORT_SPEF)"; \
 	  DB=$(BUILD)/$(STAGE).odb SPEF=$(REPORT_SPEF).tmp \
 	    $(OPENROAD) -log $(LOG_DIR)/extract_$(STAGE)_report.log flow/extract.tcl || exit 1; \
 	  mv $(REPORT_SPEF).tmp $(REPORT_SPEF); \
 	fi
+clock_report gray_report: $(LIB_DIR)/done
+	$(EXTRACT_REPORT_SPEF)
 	@status=0; \
 	for corner in SS FF; do \
 	  DB=$(BUILD)/$(STAGE).odb CORNER=$$corner PARASITICS=$(PARASITICS) SPEF=$(REPORT_SPEF) \
@@ -223,14 +225,12 @@ clock_report gray_report: $(LIB_DIR)/done
 	done; \
 	exit $$status
 
-# scan_clk in shift mode, on the database and SPEF of STAGE as the clock report reads them
+# scan_clk in shift mode, on the database and SPEF of STAGE as the clock report reads them;
+# it extracts the SPEF itself when the file is missing or older than the database, so that
+# it does not hang on the functional report's verdict
 .PHONY: clock_report_shift
 clock_report_shift: $(LIB_DIR)/done
-	@if [ "$(PARASITICS)" = extracted ] && \
-	    { [ ! -f $(REPORT_SPEF) ] || [ $(BUILD)/$(STAGE).odb -nt $(REPORT_SPEF) ]; }; then \
-	  echo "$@: $(REPORT_SPEF) is missing or older than the database; run clock_report first"; \
-	  exit 1; \
-	fi
+	$(EXTRACT_REPORT_SPEF)
 	@status=0; \
 	for corner in SS FF; do \
 	  DB=$(BUILD)/$(STAGE).odb CORNER=$$corner PARASITICS=$(PARASITICS) SPEF=$(REPORT_SPEF) \
@@ -354,11 +354,11 @@ signoff-clock-report:
 check-utilisation:
 	scripts/check_utilisation.sh $(BUILD)/reports/floorplan.txt
 
-# scan_clk reads the SPEF that the clock report extracted, so it follows that report
+# scan_clk reads the SPEF that the clock report extracted. The parts run one after
+# another, so it follows that report; it does not depend on the report's part, since a
+# failed functional report left it not run (make-signoff-5).
 signoff-clock-report-shift:
 	$(MAKE) --no-print-directory clock_report_shift STAGE=final PARASITICS=extracted
-
-part-signoff-clock-report-shift: part-signoff-clock-report
 
 signoff-gray-report:
 	$(MAKE) --no-print-directory gray_report STAGE=final PARASITICS=extracted
