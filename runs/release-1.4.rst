@@ -243,3 +243,101 @@ builder's list (e2) took 2.7 ps off the latest clock pin and added 419 hold buff
 it; neither brings core_clk's insertion at SS near 350 ps, which stays a miss: the small-gate
 branch has a trunk of three hops and four levels below its tap, and the balance pads every other
 branch to its mean. The routed result of both changes is make-signoff-6's (section 9).
+
+8. make-signoff-5: the final RTL with the earlier tree stage (commit 44a776e)
+=============================================================================
+
+``make signoff`` of commit 44a776e in a fresh clone with an empty HOME, started at 20:45 UTC,
+4 threads a stage and 8 in the detailed router. Its RTL is release 1.4's (the RTL of every later
+commit is the same); its tree stage is the one before section 7's changes. It ended after 9,969 s
+with ``make signoff FAIL``: parts check-utilisation, signoff-run, signoff-clock-report and
+signoff-clock-report-shift failed or were not run; four-state-reset, final, the Gray report, both
+failure tests, metrics, the scan flush and its failure test passed.
+
+==============  ===========================================================================
+Stage           Figures
+==============  ===========================================================================
+floorplan       cells 10,058.8 um2, macros 5,196.6 um2, 53.3% of the core: MISSED (53%)
+tree            slowest branch 354.6 ps; repaired setup +9.6 ps SS, hold +7.0 ps SS and
+                +3.4 ps FF; 1,418 hold buffers
+global route    no overflow; repaired setup 0.0 ps SS, hold +0.1 ps FF; 99 hold buffers
+route           0 violations, 1,956.9 s
+ECO, first      routed -28.8 ps SS, hold -4.4 ps FF, 55 pins over their slew limit;
+                repaired +15.2 ps SS, +5.0 ps FF; 423 nets rerouted in two sessions
+ECO, second     routed +14.4 ps SS, hold +0.3 ps FF: no repair
+final           extracted +14.4 ps SS, +253.7 ps FF; hold +16.0 ps SS, +0.3 ps FF
+==============  ===========================================================================
+
+The whole sign-off run (part signoff-run, 1,769 s)::
+
+    SIGNOFF FAIL rxeq (not signed off): 26 passed; failed: clocks, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+- clocks: clock-pin slew at TT 71.39 ps against 60 ps at ``u_deskew.slot_data[487]``, 14 of
+  15,830 pins over, in both modes: the fault of make-signoff-3 on another deskew leaf.
+- record: 17,316 excepted endpoints against the recorded 17,053 (2% allowed); release 1.2's
+  figures. Cell area 11,491 um2 was within 2% of the recorded 11,314.
+- Passed among the 26: slack (setup +14.359 ps at SS, hold +0.325 ps), equiv, gatesim, bench
+  (24 of 24), coverage, mutants, crossings, electrical, drc, lvs, ir, power.
+
+The project's clock report (extracted parasitics): core_clk 368.6 ps of insertion and 73.8 ps of
+skew at SS, 235.7 ps and 57.2 ps at FF; every rx_clk and reg_clk within both limits at both
+corners (at most 324.9 ps and 33.8 ps, rx_clk3 and rx_clk0 at SS). The scan_clk report was not
+run in the make: its part depended on the functional report's part, which failed on core_clk.
+It was run afterwards from the main checkout on this run's final database and SPEF
+(``make clock_report_shift STAGE=final PARASITICS=extracted BUILD=...``, commit 78aefac, which
+also drops that dependency): 678.4 ps and 333.1 ps at SS, 418.6 ps and 216.7 ps at FF, against
+350 ps and 80 ps. Gray report PASS at SS and FF; metrics: 70,374 standard cells, SLVT 697
+(1.0%); scan flush PASS.
+
+10. Where the cell area goes
+============================
+
+Synthesis and floorplan-stage runs of commit 1fb6aa4's RTL and of variants, in scratch worktrees
+outside the repository, read where the 0.3 point over 53% comes from. Meeting 53.0% needs cells
+of at most 9,981.9 um2 at scan size, 76.9 um2 below the 10,058.8 um2 of fp-2 (which the baseline
+run of this series reproduced exactly). Nothing below went past the floorplan stage: the timing
+figures are a pre-placement estimate at SS with ideal clocks, not a sign-off figure, and no
+variant is in the repository.
+
+Cell area at the floorplan by unit, um2 (release 1.3 is commit 090f681's RTL with ECO 1's patch):
+
+================  =========  ===========  ===========  ================================================
+Unit              1.3        1.4          Change       Cause
+================  =========  ===========  ===========  ================================================
+elastic buffers   1,444.2    1,523.0      +78.8        160 flops: the gap bit of 16 entries a lane,
+(8)                                                    the dropped-write flag, its synchroniser and
+                                                       the level flag
+engines (4)       2,849.3    2,870.2      +20.9        none in the RTL: the mapper's result moves
+                                                       with unrelated changes (an unused wire in the
+                                                       lane front end moved the engines by 13.4 um2)
+capture read      672.1      690.8        +18.7        two AND terms, the rest the mapper's
+deskew            2,574.7    2,586.7      +12.0        11 flops
+lane front ends   1,440.1    1,450.1      +10.0        16 flops
+(8)
+training control  131.9      137.1        +5.2         8 flops (one slot bit a lane)
+total             9,911.8    10,058.8     +147.0       52.8% and 53.3% of the core
+================  =========  ===========  ===========  ================================================
+
+Flops are 5,770.3 um2 of the cells (57%). The kit's scan flop gives its value on QN only, and
+10,161 INVx1 (444.4 um2) follow flop outputs: 2,433 of them sit between a flop and only another
+flop, a macro or a port (1,752 in the lane front ends, ``adc_q`` to ``cap_wdata`` to the capture
+macros), and 4,096 after the deskew's slot flops.
+
+Measured changes (cell area change; utilisation; pre-placement worst slack where read):
+
+- Elastic buffer entry of 19 bits: the lane front end writes the ordered-set flag (``sblk`` and
+  sync header 01b) in place of the two sync bits, which the deskew uses for nothing else:
+  -72.0 um2, 53.02%, a miss alone.
+- Deskew slot flops holding the inverted beat: -155.6 um2, 52.73%.
+- Both: -250.0 um2, 52.40%; 11 of 11 bench runs passed on a scratch build; no mutants drawn.
+- Synthesis mapping flops on the register-to-register paths named above with the value on QN and
+  the inverter before D: -348.6 um2, 52.05%; the sign-off equivalence check of that netlist was
+  not run.
+- ABC scripts for area: -38.9 to -52.3 um2 (53.13% and 53.09%) and one (-341.1 um2) that missed
+  timing by 86 ps; the delay target changed nothing.
+- Low-drive xp cells: -150.4 um2 with XOR and XNOR alone, more with all of them, at a timing and
+  pin-access cost; the kit's platform bars them.
+
+The two RTL changes are the next attempt at the target: each keeps the function, and together
+they meet 53% by a margin larger than the mapper's noise of 20 to 30 um2. They need the bench,
+the documents of the elastic buffer entry (specification, section 4) and a new layout.
