@@ -289,6 +289,58 @@ also drops that dependency): 678.4 ps and 333.1 ps at SS, 418.6 ps and 216.7 ps 
 350 ps and 80 ps. Gray report PASS at SS and FF; metrics: 70,374 standard cells, SLVT 697
 (1.0%); scan flush PASS.
 
+9. make-signoff-6: release 1.4's layout (commit 1fb6aa4)
+========================================================
+
+``make signoff`` of commit 1fb6aa4 (the final RTL, section 7's tree stage) in a fresh clone with
+an empty HOME, started at 21:51 UTC, 4 threads a stage and 8 in the detailed router. Every stage
+up to placement equals make-signoff-5's (same inputs); the tree stage equals run e3.
+
+==============  ===========================================================================
+Stage           Figures
+==============  ===========================================================================
+floorplan       cells 10,058.8 um2, macros 5,196.6 um2, 53.3% of the core: MISSED (53%)
+tree            slowest branch 349.8 ps; 63 leaf splits; repaired setup +9.7 ps SS, hold
+                +15.1 ps SS and +3.4 ps FF; 1,546 hold buffers
+global route    no overflow, 229 s; repaired setup 0.0 ps SS, hold +0.3 ps FF; 111 hold
+                buffers
+route           0 violations; 1,997.8 s (detailed route 1,869 s on 8 threads)
+ECO, first      routed -26.0 ps SS, hold -5.3 ps FF, 68 pins over their slew limit; repaired
+                +16.2 ps SS, +5.0 ps FF; 455 nets rerouted in two sessions
+ECO, second     routed +15.9 ps SS, hold -1.3 ps FF, 3 pins over their slew limit;
+                repaired hold +5.0 ps FF; 30 nets rerouted
+final           extracted +15.9 ps SS, +263.2 ps FF; hold +19.4 ps SS, +5.0 ps FF
+==============  ===========================================================================
+
+The whole sign-off run (part signoff-run, 1,802 s)::
+
+    SIGNOFF FAIL rxeq (not signed off): 26 passed; failed: electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+- clocks: PASS, 37 of 37 items. Clock-pin slew at TT at most 54.1 ps on the route stage's
+  database (a query of every flop and macro clock pin with the route stage's SPEF), against
+  71.4 ps in make-signoff-5: the sink limit of section 7 holds after routing.
+- electrical: slew at SS over 200 ps on three pins of one net in both modes:
+  ``clkbuf_0_g_lane[3].u_cap_hi.wclk/A`` 236.7 ps and ``delaybuf_0_rx_clk3/A`` 234.6 ps. The net
+  is the output of lane 3's clock mux, an AO21x1 at (44, 70) um, to the root buffer of the
+  capture macro write tree at (91, 47) um and a delay buffer beside the mux; 16.2 fF of wire.
+  The same net had 10.6 fF and 165.0 ps in make-signoff-5, whose route took a shorter path. The
+  eight lane clock muxes are AO21x1 and drive such nets at 52 to 237 ps in both runs; the tree
+  stage upsizes and relieves core_clk's mux only. The ECO stages do not repair clock nets, and
+  the second one reported the three pins and went on.
+- record: 17,316 excepted endpoints against the recorded 17,053; release 1.2's figures.
+- Passed among the 26: slack (setup +15.873 ps at SS, hold +5.017 ps), equiv, gatesim, bench
+  (24 of 24), coverage, mutants, crossings, clocks, drc, lvs, ir, power.
+
+The project's clock report (extracted parasitics): core_clk 374.5 ps of insertion and 72.5 ps of
+skew at SS (make-signoff-5: 368.6 ps and 73.8 ps), 234.2 ps and 50.8 ps at FF; rx_clk3 359.3 ps
+of insertion at SS, over 350 ps, from the slow mux net above (324.9 ps in make-signoff-5); every
+other rx_clk and reg_clk within both limits at both corners. The cluster limit of section 7
+lowered the slowest branch's mean but not the latest clock pin, as the tree-stage report had
+shown (387.2 against 384.2 ps).
+
+The layout picture is ``release-1.4/make-signoff-6-layout.png`` (70,711 instances, no router
+marker).
+
 10. Where the cell area goes
 ============================
 
