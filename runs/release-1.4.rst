@@ -341,6 +341,17 @@ shown (387.2 against 384.2 ps).
 The layout picture is ``release-1.4/make-signoff-6-layout.png`` (70,711 instances, no router
 marker).
 
+Run record-ms6 is the whole sign-off run again, from the main checkout at commit 78aefac (the
+same RTL, bench and constraints) on this run's build folder, with ``--record``
+(``signoff run signoff/rxeq.toml -j 6 -D build=build/ms6 --record``)::
+
+    SIGNOFF FAIL rxeq (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Lock passed there (the main checkout has the locked limits); electrical failed on the same three
+pins. It wrote this layout's figures into ``runs/signoff.csv`` (cell area 11,529 um2, 17,316
+excepted endpoints, setup +15.873 ps, hold +5.017 ps, 682,766 um of wire, 157.9 mW); the file
+was not committed, since the layout is not signed off, and keeps release 1.2's figures.
+
 10. Where the cell area goes
 ============================
 

@@ -135,6 +135,20 @@ fp-1       7411370  floorplan  -           -         -          -          -    
                                                                                                      faults 1, 2, 4-7
 fp-2       0d89c74  floorplan  -           -         -          -          -         15,255          53.3% of the core
                                                                                                      (miss); with fault 3
+make-      44a776e  signoff    +14.4       0.0       +0.3 FF    0 at 0.3   0         15,255          final RTL; SIGNOFF
+signoff-5                                                                                            FAIL: TT clock slew
+                                                                                                     71.4 ps, record
+e1 to e4   b30b71d  cts        +9.7 to     0.0       +3.4 FF    -          -         -               tree stage alone on
+                               +10.5                                                                 make-signoff-5's
+                                                                                                     placement; e2 to e4
+                                                                                                     on branches
+make-      1fb6aa4  signoff    +15.9       0.0       +5.0 FF    0 at 0.3   0         15,255          release 1.4's layout;
+signoff-6                                                                                            SIGNOFF FAIL:
+                                                                                                     electrical, record
+record-    78aefac  signoff    +15.9       0.0       +5.0 FF    -          0         15,255          make-signoff-6's
+ms6                                                                                                  database, main
+                                                                                                     checkout: 27 passed,
+                                                                                                     electrical failed
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
@@ -156,8 +170,8 @@ the main checkout, while a flow run used 4 to 8 of the 15 cores beside it. ci-d 
 outside the main checkout, on the machine that replaced the earlier one; there the lock check
 found no locked limits to compare and was not applicable, and every other part passed.
 final-10 and the ECO runs turn-1 to turn-6, make-signoff-1 and make-signoff-2 are in ``runs/final-10.rst`` and ``runs/turn.rst``;
-final-11, make-signoff-3, make-signoff-4, fp-1 and fp-2 are in ``runs/release-1.4.rst`` (area there is cells at scan size and macros at
-the floorplan); ci-i and ci-j are ``.ci/run`` with an empty HOME in fresh clones;
+final-11, make-signoff-3 to make-signoff-6, fp-1, fp-2, the tree-stage runs e1 to e4 and record-ms6 are in ``runs/release-1.4.rst`` (area there is cells at scan size and macros at
+the floorplan; e4's repaired setup was +1.6 ps, outside the range given); ci-i and ci-j are ``.ci/run`` with an empty HOME in fresh clones;
 ci-f is ``.ci/run`` with an empty HOME in a fresh clone of commit c3bb672, beside the ECO's flow;
 ci-g the same for commit 8e65bfc (the ECO's spacing stage and the coupling reader's failure test
 in ci-turn), with no flow run beside it; there, as in ci-d, the lock check found no locked limits

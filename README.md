@@ -8,36 +8,44 @@ macros, evaluates 28 receiver settings against each window with a 4-tap FIR and 
 model, and issues one coefficient request a lane. It is built in ASAP7 at a 1,125 MHz core clock
 with 18 macros.
 
-![routed layout of run turn-5, release 1.3 (ECO 1 on release 1.2; the picture draws instances and equals turn-3's): lane strip west, the 4 x 4 capture macro array, engines and control east, deskew south-east; no router violation](runs/turn/layout.png)
+![routed layout of run make-signoff-6, release 1.4 (commit 1fb6aa4; not signed off): lane strip west, the 4 x 4 capture macro array, engines and control east, deskew south-east; no router violation](runs/release-1.4/make-signoff-6-layout.png)
 
-**Release 1.4 is in progress and not signed off.** Its RTL is release 1.3's with ECO 1 folded in
+**Release 1.4 is laid out and not signed off.** Its RTL is release 1.3's with ECO 1 folded in
 (the turnaround patches now stand in `rtl/` and `tb/`) and repairs of the faults that simulations
 of release 1.3 showed: the deskew's search is released by the holding lane's elastic buffer level
 and recognises the EIEOS of both rates (faults 1, 2 and 4; specification, sections 4 and 5.1),
 a beat after a loss carries a gap flag and a dropped write warns the deskew, either of which ends
-the alignment (fault 3; sections 4 and 5.1), each lane has its own capture slot bit (fault 5; section 3.2), the register port's reset gates
-every answer (fault 6), and the capture read gates its first and last flags (fault 7). Each of
-these has a test that fails on release 1.3's RTL: bench runs rate8 and deskew (faults 1, 2, 4),
-stopped_clock (3, 5), reset_lengths (6), and the four-state reset run with a capture and an
-evaluation (7). A stop of a lane's clock shorter than about 16 beats loses line beats that nothing
-in the block sees (specification, section 5.1). Measured on this commit's RTL: bench 24 of 24
-items and four-state reset run pass; CI run ci-k on commit caa8444 passes in 584 s. A floorplan stage of this RTL
-(run fp-2) fills 53.3% of the locked core, above the specification's 53% (52.9% without fault 3's gap flag, fp-1):
-a miss, listed in `signoff/pending`.
+the alignment (fault 3; sections 4 and 5.1), each lane has its own capture slot bit (fault 5;
+section 3.2), the register port's reset gates every answer (fault 6), and the capture read gates
+its first and last flags (fault 7). Each of these has a test that fails on release 1.3's RTL:
+bench runs rate8 and deskew (faults 1, 2, 4), stopped_clock (3, 5), reset_lengths (6), and the
+four-state reset run with a capture and an evaluation (7). A stop of a lane's clock shorter than
+about 16 beats loses line beats that nothing in the block sees (specification, section 5.1). The
+specification's sections 13 and 14.1 and the design review's section 5 list the repairs.
 
-No layout of this RTL has been made: release 1.4's layout and its `make signoff` from a clean
-checkout are open (`signoff/pending`). The one `make signoff` that reached routing,
-make-signoff-3 at commit 41e9399, laid out an earlier search limit that the bench then showed
-overflowing the elastic buffers, so its figures are a trial only (`runs/release-1.4.rst`). The
-clock report now measures scan_clk in shift mode, which misses both limits of the specification,
-section 11.2 (698.1 ps of insertion and 349.8 ps of skew at SS on run final-11). The flow of
-release 1.3's RTL in one piece (final-11) also missed them for core_clk at SS (353.3 ps and
-84.4 ps), and the trial layout make-signoff-3 missed core_clk's insertion at SS (362.0 ps; skew
-70.0 ps), with setup +15.1 ps at SS and hold +5.0 ps at FF after its final stage; its whole
-sign-off run gave SIGNOFF FAIL with 26 checks passed (equiv, rtl, crossings, gatesim, slack,
-electrical, drc and lvs among them) and two failed: clocks (clock-pin slew at TT 70.8 ps on 15
-deskew slot pins, limit 60 ps) and record (release 1.2's recorded figures). The release 1.4 figures here come from runs ci-k (commit caa8444), make-signoff-3 (41e9399) and
-final-11 (fde1cfe), as each names; the commits after caa8444 change records and documents only.
+Release 1.4's layout is run make-signoff-6: `make signoff` of commit 1fb6aa4 in a fresh clone
+with an empty HOME (`runs/release-1.4.rst`, section 9; the picture is
+`runs/release-1.4/make-signoff-6-layout.png`). The flow closed timing and routing: setup
++15.9 ps at SS, hold +5.0 ps at FF on extracted wires, 0 router violations. Its sign-off run gave
+**SIGNOFF FAIL** with 26 checks passed (slack, equiv, gatesim, bench 24 of 24, coverage, mutants,
+crossings, clocks, drc, lvs, ir and power among them) and two failed:
+
+- electrical: lane 3's clock mux, an AO21x1 by the rx_clk3 pin, drives the roots of its trees
+  over 16.2 fF of wire at 236.7 ps of slew at SS, against 200 ps (three pins). The eight lane
+  muxes drive such nets at 52 to 237 ps; the flow relieved core_clk's mux only.
+- record: `runs/signoff.csv` holds release 1.2's figures, and the run's 17,316 excepted endpoints
+  lie more than 2% from them. A layout that is not signed off is not recorded.
+
+The project's parts of that `make signoff` failed on three targets of the specification that
+stay open: utilisation at the floorplan 53.3% against 53% (check-utilisation), core_clk's
+insertion at SS 374.5 ps against 350 ps and rx_clk3's 359.3 ps (clock report), and scan_clk in
+shift mode, 686.6 ps and 341.1 ps at SS against 350 ps and 80 ps (measured afterwards from the
+main checkout on the run's database, since its part depended on the functional report's part;
+commit 78aefac drops that dependency). The Gray report, both failure tests, metrics, the scan
+flush and its failure test, and the four-state reset run passed. The tree stage's new sink limit
+for small-gate leaves (commit b30b71d) closed the TT clock-pin slew that failed the earlier
+trial and make-signoff-5 (71.4 ps there, at most 54.1 ps here, limit 60 ps).
+
 **Release 1.3 stays the last signed-off release**, described below; its RTL is that of
 commit 090f681 with the patches of `eco/turnaround/` applied.
 
@@ -105,14 +113,14 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Setup, func, SS / TT / FF | slack >= 0 | +15.2 / +204.3 / +263.2 ps, the worst of register paths and output ports (signoff-14 on final-10 gives the same figures: at TT and FF the worst is the output port `scan_out[14]`; register paths alone +251.9 / +299.7) | met |
 | Hold, func, SS / TT / FF | slack >= 0 | +9.3 / +8.3 / +5.0 ps | met |
 | Setup and hold, shift | slack >= 0 | setup +5.56 ns or more; hold +9.3 / +8.3 / +5.0 ps | met |
-| Transition, capacitance, fanout | 200 ps and the kit's limits | 0 pins over; worst transition 190.0 ps at SS | met |
+| Transition, capacitance, fanout | 200 ps and the kit's limits | 0 pins over; worst transition 190.0 ps at SS; release 1.4 (make-signoff-6): 3 pins over, on lane 3's clock mux net at 236.7 ps at SS | met for release 1.2 and 1.3; missed for release 1.4 |
 | Router violations, DRC beyond a stock block, LVS | none | 0, 0 (64 of 320 windows), no short or open | met |
-| Clock slew at TT | 60 ps | 54.5 ps | met |
+| Clock slew at TT | 60 ps | 54.5 ps; release 1.4: clocks check PASS in make-signoff-6, at most 54.1 ps on its route stage's database (71.4 ps and a fail in make-signoff-5) | met |
 | Port registers within 5% of the period of the mean clock arrival | 44.4 ps (core_clk) | every domain within; at most 18.9 ps on core_clk at SS | met |
-| Insertion delay, every domain, SS and FF | 350 ps | core_clk 341.9 / 215.8 ps (SS / FF); rx_clk0 279.4 / 152.5; rx_clk1 309.2 / 165.9; rx_clk2 231.1 / 129.2; rx_clk3 317.8 / 171.0; rx_clk4 248.8 / 138.0; rx_clk5 284.1 / 157.9; rx_clk6 237.9 / 132.9; rx_clk7 272.9 / 150.6; reg_clk 166.5 / 87.8 (`runs/final-8/clock_report.txt`); scan_clk in shift mode: not measured on release 1.2 or 1.3 (databases gone), 698.1 / 407.9 ps on run final-11 | missed for scan_clk; met for the ten functional clocks |
-| Skew, every domain, SS and FF | 80 ps | core_clk 61.3 / 45.3 ps (SS / FF); rx_clk0 49.0 / 24.1; rx_clk1 52.7 / 28.0; rx_clk2 20.8 / 11.8; rx_clk3 40.2 / 25.9; rx_clk4 21.5 / 13.0; rx_clk5 30.9 / 21.7; rx_clk6 23.3 / 14.6; rx_clk7 22.3 / 12.6; reg_clk 11.8 / 8.9 (final-8); scan_clk in shift mode: not measured on release 1.2 or 1.3, 349.8 / 207.6 ps on run final-11 (`runs/release-1.4/final-11-summary.txt`) | missed for scan_clk; met for the ten functional clocks |
+| Insertion delay, every domain, SS and FF | 350 ps | core_clk 341.9 / 215.8 ps (SS / FF); rx_clk0 279.4 / 152.5; rx_clk1 309.2 / 165.9; rx_clk2 231.1 / 129.2; rx_clk3 317.8 / 171.0; rx_clk4 248.8 / 138.0; rx_clk5 284.1 / 157.9; rx_clk6 237.9 / 132.9; rx_clk7 272.9 / 150.6; reg_clk 166.5 / 87.8 (`runs/final-8/clock_report.txt`); scan_clk in shift mode: not measured on release 1.2 or 1.3 (databases gone), 698.1 / 407.9 ps on run final-11; release 1.4 (make-signoff-6): core_clk 374.5 / 234.2 ps, rx_clk3 359.3 / 191.4 ps, the other rx_clk and reg_clk at most 316.2 / 168.8 ps, scan_clk 686.6 / 415.9 ps | missed for scan_clk; met for the ten functional clocks of release 1.2 and 1.3; missed for core_clk and rx_clk3 in release 1.4 |
+| Skew, every domain, SS and FF | 80 ps | core_clk 61.3 / 45.3 ps (SS / FF); rx_clk0 49.0 / 24.1; rx_clk1 52.7 / 28.0; rx_clk2 20.8 / 11.8; rx_clk3 40.2 / 25.9; rx_clk4 21.5 / 13.0; rx_clk5 30.9 / 21.7; rx_clk6 23.3 / 14.6; rx_clk7 22.3 / 12.6; reg_clk 11.8 / 8.9 (final-8); scan_clk in shift mode: not measured on release 1.2 or 1.3, 349.8 / 207.6 ps on run final-11 (`runs/release-1.4/final-11-summary.txt`); release 1.4 (make-signoff-6): core_clk 72.5 / 50.8 ps, every rx_clk and reg_clk at most 34.3 / 21.7 ps, scan_clk 341.1 / 214.0 ps | missed for scan_clk; met for the ten functional clocks |
 | Gray buses: data path / spread | 700 ps / 150 ps | worst 222.6 ps / 121.7 ps at SS, with the common-path credit (`runs/final-8/gray_report.txt`) | met |
-| Utilisation at the floorplan | 53% | 52.7% in the fixed outline, ABC's buffers out; 58.2% of the core after routing (release 1.2); release 1.4's RTL: 53.3% (run fp-2, floorplan stage at commit 0d89c74) | met for release 1.2 and 1.3; missed for release 1.4 |
+| Utilisation at the floorplan | 53% | 52.7% in the fixed outline, ABC's buffers out; 58.2% of the core after routing (release 1.2); release 1.4: 53.3% (runs fp-2, make-signoff-5 and make-signoff-6); two RTL changes measured at 52.40% in synthesis runs, not made (`runs/release-1.4.rst`, section 10) | met for release 1.2 and 1.3; missed for release 1.4 |
 | Die area (locked goal) | at most 30,130 um2 | 158.49 x 190.08 um = 30,125.8 um2 | met |
 | Aspect ratio, west edge long | <= 1.3 | 1.205, lane pins on the west edge | met |
 | Signal layers | M2 to M7 | wires on M2 to M7 only | met |
@@ -125,8 +133,8 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Scan flush, 16 chains | every chain | pass, and its failure test | met |
 | Four-state reset run | no unknown control output | pass; for release 1.4 the run adds a capture, an evaluation and RESULT reads, on the RTL written by Yosys as multiplexers (ci-k) | met |
 | CI time | about 20 minutes | 584 s for release 1.4's RTL (run ci-k, commit caa8444, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable; in the main checkout it runs and passes); 614 s in ci-j, 646 s in ci-i; 531 s in ci-h (release 1.3, commit 4e420be) | met |
-| Flow to GDS | one command | release 1.2 in 7,534 s and release 1.3's ECO in 2,825 s more, from a clean checkout in one command (make-signoff-2, commit 090f681); 7,672 s for release 1.2 in final-9 (commit 77ea017) | met |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, release run signoff-turn-4, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty | met |
+| Flow to GDS | one command | release 1.2 in 7,534 s and release 1.3's ECO in 2,825 s more, from a clean checkout in one command (make-signoff-2, commit 090f681); 7,672 s for release 1.2 in final-9 (commit 77ea017); release 1.4 in 7,451 s in one command from a clean checkout (make-signoff-6, commit 1fb6aa4) | met |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, release run signoff-turn-4, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty; release 1.4: SIGNOFF FAIL in make-signoff-6 (electrical and record; 26 passed), and in a second run from the main checkout on its database (commit 78aefac, with --record: 27 passed, electrical failed; its record was not committed) | met for release 1.2 and 1.3; missed for release 1.4 |
 
 ## Closed and open
 
@@ -195,9 +203,17 @@ Closed in the closure pass (`runs/runs.rst` lists the runs):
 
 Open:
 
-- Release 1.4 (`signoff/pending`): no layout of its RTL and no `make signoff` of it; utilisation
-  at the floorplan 53.3% against 53%; core_clk's tree over 350 ps at SS and over 60 ps of clock
-  slew at TT in the trial; scan_clk over both limits in shift mode.
+- Release 1.4 (`signoff/pending`): its layout make-signoff-6 fails the sign-off run on the lane
+  clock mux nets (electrical) and on the record; utilisation at the floorplan 53.3% against 53%;
+  core_clk's insertion at SS 374.5 ps and rx_clk3's 359.3 ps against 350 ps; scan_clk over both
+  limits in shift mode. Four tree-stage changes (runs e1 to e4) moved core_clk's latest clock pin
+  by -2.7 to +3.0 ps, so the small-gate branch, not a leaf, sets the insertion. Synthesis runs
+  measured two RTL changes that meet 53% together (52.40%, `runs/release-1.4.rst`, section 10);
+  they are not made. No `make signoff` of the commits after 1fb6aa4 has run: they change the
+  Makefile (78aefac), records and documents.
+- The ECO stages repair no clock net: the second ECO pass of make-signoff-6 reported the three
+  pins of lane 3's mux net over their slew limit and went on, and only the sign-off run failed
+  on them.
 - Release 1.4's deskew: the search releases a holding lane at 10 entries of its elastic buffer
   as the read side sees them. 10 was chosen from bench runs (11 dropped one write, 9 and 10 none),
   so the margin at 16 GT/s is about one beat; the derivation in the specification, section 4, is
@@ -210,8 +226,6 @@ Open:
 - Release 1.4's fault 7 test relies on the four-state run reading the RTL as Yosys writes it
   (multiplexers); Icarus alone passes the old RTL. The fault 5 test cannot show whether the
   first synchroniser stage took the toggle before rx_clk7 stopped.
-- Release 1.4's documents: the specification's sections 13 (changes after freeze) and 14.1 (the
-  reset-case table) and the design review do not list the repairs yet.
 - Global placement can remove a port buffer (input1005 of `scan_in[7]` in the trial); the stage
   names it and goes on, and nothing puts it back, though the trial's later repair buffered the
   net again and the electrical check passed.
