@@ -149,6 +149,8 @@ record-    78aefac  signoff    +15.9       0.0       +5.0 FF    -          0    
 ms6                                                                                                  database, main
                                                                                                      checkout: 27 passed,
                                                                                                      electrical failed
+ci-l       3c91782  ci         -           -         -          -          -         -               CI PASS, 643 s,
+                                                                                                     fresh clone, empty HOME
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in

@@ -21,7 +21,8 @@ its first and last flags (fault 7). Each of these has a test that fails on relea
 bench runs rate8 and deskew (faults 1, 2, 4), stopped_clock (3, 5), reset_lengths (6), and the
 four-state reset run with a capture and an evaluation (7). A stop of a lane's clock shorter than
 about 16 beats loses line beats that nothing in the block sees (specification, section 5.1). The
-specification's sections 13 and 14.1 and the design review's section 5 list the repairs.
+specification's sections 13 and 14.1 and the design review's section 5 list the repairs. CI run
+ci-l, `.ci/run` in a fresh clone of commit 3c91782 with an empty HOME, passes in 643 s.
 
 Release 1.4's layout is run make-signoff-6: `make signoff` of commit 1fb6aa4 in a fresh clone
 with an empty HOME (`runs/release-1.4.rst`, section 9; the picture is
@@ -132,7 +133,7 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (release 1.2; survivors in `runs/mutants.rst`); release 1.4's RTL 27 of 30, 18 of 20 (ci-k): survivors 10, 22, 27 (the rollback mutant that `make prove-deskew` covers), 100 and 102, the kinds that `runs/mutants.rst` gives reasons for. In ci-j's draw mutant 1 (the SKP mismatch term of `align_lost` stuck at 0) survived; run deskew now makes a SKP mismatch while aligned and catches it | met |
 | Scan flush, 16 chains | every chain | pass, and its failure test | met |
 | Four-state reset run | no unknown control output | pass; for release 1.4 the run adds a capture, an evaluation and RESULT reads, on the RTL written by Yosys as multiplexers (ci-k) | met |
-| CI time | about 20 minutes | 584 s for release 1.4's RTL (run ci-k, commit caa8444, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable; in the main checkout it runs and passes); 614 s in ci-j, 646 s in ci-i; 531 s in ci-h (release 1.3, commit 4e420be) | met |
+| CI time | about 20 minutes | 643 s for release 1.4 (run ci-l, commit 3c91782, coverage 99.47% / 98.68%, mutants 27 of 30 and 18 of 20); 584 s in ci-k (commit caa8444, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable; in the main checkout it runs and passes); 614 s in ci-j, 646 s in ci-i; 531 s in ci-h (release 1.3, commit 4e420be) | met |
 | Flow to GDS | one command | release 1.2 in 7,534 s and release 1.3's ECO in 2,825 s more, from a clean checkout in one command (make-signoff-2, commit 090f681); 7,672 s for release 1.2 in final-9 (commit 77ea017); release 1.4 in 7,451 s in one command from a clean checkout (make-signoff-6, commit 1fb6aa4) | met |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, release run signoff-turn-4, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty; release 1.4: SIGNOFF FAIL in make-signoff-6 (electrical and record; 26 passed), and in a second run from the main checkout on its database (commit 78aefac, with --record: 27 passed, electrical failed; its record was not committed) | met for release 1.2 and 1.3; missed for release 1.4 |
 
