@@ -65,6 +65,31 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 $core_mux_output connect $core_root_net
 
+# Lane clock mux buffers
+# Each lane's clock mux, an AO21x1, stands by its rx_clk pin, and the tree
+# builder puts its trees' root buffers near their sinks: in run
+# make-signoff-6 lane 3's mux drove 16.2 fF of wire to a root 70 um away at
+# 236.7 ps of slew at SS (limit 200 ps), and the eight lane muxes drove
+# their nets at 52 to 237 ps. A root buffer beside each mux now drives that
+# net, and the mux drives the buffer alone. It comes before the macro
+# leaves, which balance against the lane's flops with it in place.
+set mux_buffers 0
+foreach port [lsort [lmap bterm [$block getBTerms] {$bterm getName}]] {
+  if {![regexp {^rx_clk[0-9]+$} $port]} {
+    continue
+  }
+  set mux_output [output_iterm [clock_mux $port]]
+  set mux_net    [$mux_output getNet]
+  set loads      [input_loads $mux_net]
+  set buffer     [place_buffer ${port}_mux_buffer $clock_root_buffer [iterm_centre $mux_output]]
+  set below      [clock_net ${port}_mux_buffer_net]
+  [$buffer findITerm Y] connect $below
+  move_loads $loads $below
+  [$buffer findITerm A] connect $mux_net
+  incr mux_buffers
+}
+puts "cts: $mux_buffers lane clock muxes buffered"
+
 # core_clk trunk, then trees below its taps and its large clock gates only.
 # Listed nets get trees; the trunk above them is kept as placed. A second
 # run of the tree builder in one session keeps the first run's wire unit,
