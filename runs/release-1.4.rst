@@ -352,6 +352,28 @@ pins. It wrote this layout's figures into ``runs/signoff.csv`` (cell area 11,529
 excepted endpoints, setup +15.873 ps, hold +5.017 ps, 682,766 um of wire, 157.9 mW); the file
 was not committed, since the layout is not signed off, and keeps release 1.2's figures.
 
+9a. Lane clock mux buffers (run e5)
+===================================
+
+The tree stage now places a BUFx12 beside each lane clock mux; the buffer takes the mux's loads,
+the roots of the lane's trees, and the mux drives the buffer alone (commit c0a2c5c). Run e5 is
+that tree stage alone on make-signoff-5's placement (the placement of make-signoff-6 too), read
+with placement parasitics at SS against make-signoff-6's own tree stage:
+
+=========================================  ======================  ======================
+Figure                                     make-signoff-6 (tree)   e5
+=========================================  ======================  ======================
+slew at the lane mux outputs' loads        59.5 to 186.5 ps        21.0 to 26.6 ps
+slew at the new buffers' loads             --                      14.0 to 37.1 ps
+rx_clk0-7 insertion at SS (clock report)   233.0 to 332.5 ps       229.9 to 270.8 ps
+core_clk insertion / skew at SS            387.2 / 62.6 ps         387.2 / 62.6 ps
+repaired setup SS; hold SS / FF            +9.7; +15.1 / +3.4 ps   +9.7; +15.1 / +3.4 ps
+hold buffers                               1,546                   1,543
+=========================================  ======================  ======================
+
+Routed, make-signoff-6's mux nets had 54 to 237 ps. Run m7 takes e5's tree database through the
+rest of the flow (section 9b).
+
 10. Where the cell area goes
 ============================
 
