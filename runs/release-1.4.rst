@@ -374,6 +374,35 @@ hold buffers                               1,546                   1,543
 Routed, make-signoff-6's mux nets had 54 to 237 ps. Run m7 takes e5's tree database through the
 rest of the flow (section 9b).
 
+9b. Run m7: the flow from e5's tree (stopped in the second ECO pass)
+====================================================================
+
+``make final THREADS=4`` in a worktree of commit c0a2c5c (the lane clock mux buffers) on a copy
+of make-signoff-6's build folder, with e5's tree database in place of the tree stage (the stage's
+input hash written for that commit first, so that make started at global route). Started at
+00:57 UTC and stopped by the tool at 02:14:
+
+=================  ========================================================================
+Stage              Figures
+=================  ========================================================================
+global route       no overflow, 247 s; repaired setup -0.7 ps SS, hold +0.2 ps FF; 112 hold
+                   buffers
+route              0 violations, 2,055.2 s. Lane mux outputs 20.8 to 26.7 ps and the new
+                   buffers' loads 13.8 to 33.1 ps of slew at SS (route stage's SPEF);
+                   flop and macro clock pins at most 51.1 ps at TT
+ECO, first         routed -29.3 ps SS, hold -3.0 ps FF; repaired +15.1 ps SS, +5.0 ps FF; 450
+                   nets rerouted in one session, 0 violations
+ECO, second        read the first pass's layout: routed +9.8 ps SS, hold -0.4 ps FF, 0 pins
+                   over their slew limit; then OpenROAD stopped with signal 11 in the setup
+                   repair (``rsz::VTSwapSpeedMove::doMove``, ``odb::dbInst::swapMaster``,
+                   ``grt::GlobalRouter::addDirtyNet``)
+=================  ========================================================================
+
+The run has no final database and no sign-off run. With the buffers the lane clock mux nets
+stayed far inside the 200 ps transition limit after routing, and no pin was over its slew limit
+after the first ECO pass. The crash is in the tool's setup repair on a routed database with a
+global route callback; it was not traced, and whether a second run repeats it was not tried.
+
 10. Where the cell area goes
 ============================
 

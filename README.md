@@ -34,7 +34,8 @@ crossings, clocks, drc, lvs, ir and power among them) and two failed:
 - electrical: lane 3's clock mux, an AO21x1 by the rx_clk3 pin, drives the roots of its trees
   over 16.2 fF of wire at 236.7 ps of slew at SS, against 200 ps (three pins). The eight lane
   muxes drive such nets at 52 to 237 ps; the flow relieved core_clk's mux only. The tree stage
-  now puts a buffer beside each lane mux (merge 3a44f8f), which a layout has not yet taken.
+  now puts a buffer beside each lane mux (merge 3a44f8f); run m7 routed it (mux nets at most
+  33.1 ps) but stopped in the second ECO pass on a tool crash, so no layout of it is complete.
 - record: `runs/signoff.csv` holds release 1.2's figures, and the run's 17,316 excepted endpoints
   lie more than 2% from them. A layout that is not signed off is not recorded.
 
@@ -213,8 +214,11 @@ Open:
   measured two RTL changes that meet 53% together (52.40%, `runs/release-1.4.rst`, section 10);
   they are not made. No `make signoff` of the commits after 1fb6aa4 has run: they change the
   Makefile (78aefac), records, documents and the tree stage (merge 3a44f8f: a BUFx12 beside each
-  lane clock mux drives the lane's tree roots, for the electrical failure; judged at the tree
-  stage only, run e5, `runs/release-1.4.rst`, section 9a).
+  lane clock mux drives the lane's tree roots, for the electrical failure; run e5 at the tree
+  stage, `runs/release-1.4.rst`, section 9a). Run m7 took that tree through routing (0
+  violations; the mux nets at most 33.1 ps of slew at SS) and the first ECO pass (no pin over its
+  slew limit), and stopped when OpenROAD crashed (signal 11) in the second pass's setup repair;
+  it has no final database and no sign-off run (section 9b).
 - The ECO stages repair no clock net: the second ECO pass of make-signoff-6 reported the three
   pins of lane 3's mux net over their slew limit and went on, and only the sign-off run failed
   on them.
