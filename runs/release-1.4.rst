@@ -210,7 +210,10 @@ each half with a leaf at its centroid, down to two sinks a leaf; the gate keeps 
 50 ps at its leaves' inputs (commit b30b71d).
 
 The runs below are the tree stage alone (``flow/cts.tcl``, 4 threads) on make-signoff-5's placed
-database (commit 44a776e, the final RTL), each from a worktree of the named branch. Base is
+database (commit 44a776e, the final RTL), each from a scratch worktree: e1 at commit b30b71d, e3
+at commit b8836d3, e2 and e4 at those commits with the one-line edit that the table names left
+uncommitted (e2: BUFx16f added to ``clock_buffers``; e4: a ``clock_cluster_buffer`` of BUFx24),
+since neither was kept. Base is
 make-signoff-5's own tree stage. Mean is the mean late arrival at SS of the slowest branch
 (``core_tap_gates_q1``, the small gates of one quadrant, 1,366 clock pins), to which the stage
 pads every other tap; the clock report columns are the project's clock report on the tree
@@ -339,7 +342,10 @@ lowered the slowest branch's mean but not the latest clock pin, as the tree-stag
 shown (387.2 against 384.2 ps).
 
 The layout picture is ``release-1.4/make-signoff-6-layout.png`` (70,711 instances, no router
-marker).
+marker). ``release-1.4/make-signoff-6-summary.txt`` holds excerpts of the run: the part summary,
+the floorplan report, the sign-off run's check lines, the clock reports, and the worst setup path
+at SS (+15.9 ps, an engine product to sum) and worst hold path at FF (+5.1 ps, between two deskew
+slot flops) of the sign-off timing reports.
 
 Run record-ms6 is the whole sign-off run again, from the main checkout at commit 78aefac (the
 same RTL, bench and constraints) on this run's build folder, with ``--record``
