@@ -137,7 +137,7 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Four-state reset run | no unknown control output | pass; for release 1.4 the run adds a capture, an evaluation and RESULT reads, on the RTL written by Yosys as multiplexers (ci-k) | met |
 | CI time | about 20 minutes | 643 s for release 1.4 (run ci-l, commit 3c91782, coverage 99.47% / 98.68%, mutants 27 of 30 and 18 of 20); 584 s in ci-k (commit caa8444, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable; in the main checkout it runs and passes); 614 s in ci-j, 646 s in ci-i; 531 s in ci-h (release 1.3, commit 4e420be) | met |
 | Flow to GDS | one command | release 1.2 in 7,534 s and release 1.3's ECO in 2,825 s more, from a clean checkout in one command (make-signoff-2, commit 090f681); 7,672 s for release 1.2 in final-9 (commit 77ea017); release 1.4 in 7,451 s in one command from a clean checkout (make-signoff-6, commit 1fb6aa4) | met |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, release run signoff-turn-4, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty; release 1.4: SIGNOFF FAIL in make-signoff-6 (electrical and record; 26 passed), and in a second run from the main checkout on its database (commit 78aefac, with --record: 27 passed, electrical failed; its record was not committed) | met for release 1.2 and 1.3; missed for release 1.4 |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, release run signoff-turn-4, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty; release 1.4: SIGNOFF FAIL in make-signoff-6 (electrical and record; 26 passed), and in run record-ms6 from the main checkout on its database (commit 78aefac, with --record: 27 passed, electrical failed; its record was not committed) | met for release 1.2 and 1.3; missed for release 1.4 |
 
 ## Closed and open
 
