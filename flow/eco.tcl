@@ -225,7 +225,15 @@ if {[worst_slack SS max] >= 0 && [worst_slack FF min] >= 0 && [worst_slack SS mi
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $eco_slew_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  # Setup repair only where setup misses at SS. In run m7 the second pass met
+  # setup at +9.8 ps and missed hold by 0.4 ps at FF; its setup repair, run
+  # for the margin alone, stopped OpenROAD with signal 11 at its first cell
+  # swap (GlobalRouter::addDirtyNet from dbInst::swapMaster), with and without
+  # the Vt swap moves. The same database repaired hold alone to +5.0 ps
+  # (probe cE). A second pass that does miss setup still runs this repair.
+  if {[worst_slack SS max] < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  }
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
