@@ -409,6 +409,65 @@ stayed far inside the 200 ps transition limit after routing, and no pin was over
 after the first ECO pass. The crash is in the tool's setup repair on a routed database with a
 global route callback; it was not traced, and whether a second run repeats it was not tried.
 
+9c. Probes cA, cB and cE: the second ECO pass's crash
+=====================================================
+
+Each probe runs the second ECO pass's repair session alone (``flow/eco.tcl`` with ECO_IN=eco,
+ECO_OUT=eco2, 4 threads) on a copy of run m7's first-pass database and its extraction, at commit
+8fa3f6a's flow:
+
+=====  ======================================================  ==========================================
+Probe  Change                                                  Result
+=====  ======================================================  ==========================================
+cB     none                                                    signal 11 after 309 s, at the setup
+                                                               repair's first move, as in m7
+cA     setup repair with ``-skip_vt_swap -skip_crit_vt_swap``  signal 11 after 330 s: ``rsz::SizeUpMove``,
+                                                               ``odb::dbInst::swapMaster``,
+                                                               ``grt::GlobalRouter::addDirtyNet``
+cE     setup repair only when setup misses at SS               no crash, 371 s: 17 hold buffers, hold at
+                                                               FF from -0.4 to +5.0 ps, setup at SS
+                                                               +9.8 ps unchanged; ``eco2_pre`` written
+=====  ======================================================  ==========================================
+
+The crash follows any cell swap of the setup repair in that session, not the Vt swap alone. A
+session that only reads the same database and swaps 51,538 cells from LVT to RVT through
+``dbInst::swapMaster`` did not crash, so the global route callback that fails is set up inside the
+stage's session; which command sets it up was not found (the tool's source is not on this machine).
+The stage now runs the setup repair only when setup misses at SS (commit 8aad836, merge b43e137):
+the margin of 15 ps exists so that a repair's reroute keeps setup met, and setup was met. A
+second pass that misses setup still runs the setup repair and may meet the same crash; this is
+listed as a weakness.
+
+9d. Run m7b: m7 completed with the new ECO stage, and its sign-off run
+======================================================================
+
+``make final THREADS=4`` in a worktree of commit 8aad836 (the ECO stage's setup repair only on a
+setup miss) on a copy of m7's build folder; the ECO stage's input hash was written for that commit
+first, so that make started at the second ECO pass, on m7's first-pass database. Started at 03:28
+UTC, final database at 03:51:
+
+=================  ========================================================================
+Stage              Figures
+=================  ========================================================================
+ECO, second        routed +9.8 ps SS, hold -0.4 ps FF, 0 pins over their slew limit; no
+                   setup repair (setup met); 17 hold buffers, hold +5.0 ps FF; 34 nets
+                   rerouted in one session, 0 violations, 772 s
+final              extracted +9.8 ps SS setup, +5.0 ps FF hold; GDS written
+=================  ========================================================================
+
+Sign-off run m7b-signoff, ``signoff run signoff/rxeq.toml -j 6`` from that worktree on m7b's
+database (no ``--record``), 2,596 s: **SIGNOFF FAIL** with 27 checks passed and one failed,
+record (excepted endpoints 17,316 against release 1.2's recorded 17,053). Electrical passed: worst
+slew 189.4 ps at SS against 200 ps, 0 pins over; the lane clock mux nets no longer appear. The lock
+check was not applicable in that worktree (it finds no locked limits outside the main checkout).
+The project's clock report on the same database (``make clock_report STAGE=final
+PARASITICS=extracted``): core_clk 366.0 ps of insertion and 66.4 ps of skew at SS (FAIL against
+350 ps), every rx_clk at most 275.2 ps (rx_clk3; 359.3 ps in make-signoff-6), reg_clk 136.6 ps;
+at FF every domain passes (core_clk 230.9 ps).
+
+m7b's RTL is make-signoff-6's, before the two area changes of section 11; it is a trial of the
+flow, not the release's layout.
+
 10. Where the cell area goes
 ============================
 

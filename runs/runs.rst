@@ -154,6 +154,9 @@ ci-l       3c91782  ci         -           -         -          -          -    
 m7         c0a2c5c  eco        +15.1       0.0       +5.0 FF    0 at 0.3   0         -               e5's tree routed;
                                                                                                      second ECO pass
                                                                                                      crashed (signal 11)
+m7b        8aad836  signoff    +9.8        0.0       +5.0 FF    0 at 0.3   0         15,255          m7 completed;
+                                                                                                     SIGNOFF FAIL:
+                                                                                                     record only
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
@@ -175,7 +178,7 @@ the main checkout, while a flow run used 4 to 8 of the 15 cores beside it. ci-d 
 outside the main checkout, on the machine that replaced the earlier one; there the lock check
 found no locked limits to compare and was not applicable, and every other part passed.
 final-10 and the ECO runs turn-1 to turn-6, make-signoff-1 and make-signoff-2 are in ``runs/final-10.rst`` and ``runs/turn.rst``;
-final-11, make-signoff-3 to make-signoff-6, fp-1, fp-2, the tree-stage runs e1 to e5, record-ms6 and m7 are in ``runs/release-1.4.rst`` (area there is cells at scan size and macros at
+final-11, make-signoff-3 to make-signoff-6, fp-1, fp-2, the tree-stage runs e1 to e5, record-ms6, m7, the probes cA, cB, cE and m7b are in ``runs/release-1.4.rst`` (area there is cells at scan size and macros at
 the floorplan; e4's repaired setup was +1.6 ps, outside the range given); ci-i and ci-j are ``.ci/run`` with an empty HOME in fresh clones;
 ci-f is ``.ci/run`` with an empty HOME in a fresh clone of commit c3bb672, beside the ECO's flow;
 ci-g the same for commit 8e65bfc (the ECO's spacing stage and the coupling reader's failure test
