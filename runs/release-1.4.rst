@@ -468,6 +468,39 @@ at FF every domain passes (core_clk 230.9 ps).
 m7b's RTL is make-signoff-6's, before the two area changes of section 11; it is a trial of the
 flow, not the release's layout.
 
+9e. core_clk's latest clock pins after routing (m7b)
+====================================================
+
+A timing session at SS on m7b's final database and extraction (the project's report set-up,
+``scripts/report_common.tcl``, one thread) listed core_clk's 10,282 clock pins by late arrival:
+150 pins between 360 and 366.0 ps, 623 between 350 and 360 ps, and the rest from 299.6 ps up.
+The latest are deskew slot flops of lane 3 (``u_deskew.slot_data[1818]`` at 366.0 ps); their
+clock path:
+
+==========================================  ================  ======  ===============
+Driver                                      Cell              Fanout  Arrival at its
+                                                                      load, ps
+==========================================  ================  ======  ===============
+core_clk's clock mux                        AO21x2            3       42.8
+trunk root of the gate branches             BUFx24            2       90.5
+trunk repeater ``core_tap_gates_q0_r1``     BUFx24            1       133.1
+balance pad ``clkpad_72819_0``              BUFx4             1       167.7
+tap ``core_tap_gates_q0``                   BUFx16f           1       224.6
+cluster buffer ``core_tap_gates_q0_c0``     BUFx16f           28      270.1
+pair clock gate of lane 3, slot 2, pair 1   ICGx5             1       321.7
+leaf buffer ``clkgate_leaf_41532``          BUFx16f           16      366.0
+==========================================  ================  ======  ===============
+
+The tree stage balanced its branches on estimated wires: it padded this branch (quadrant 0's
+small gates, 2,994 clock pins) by one pad, since its estimate (333.7 ps) lay below that of
+quadrant 1's small gates (1,366 clock pins, 349.8 ps, the stage's balance target; tree-stage run
+e5's report), and after routing it is the latest. Other branches end within 2 ps of it (``g_lane[7].u_ebuf.rd_bin[3]`` at 364.3 ps, below
+quadrant 2's flop tap and its four pads), so removing one pad would not bring the insertion near
+350 ps. Meeting 350 ps needs the balance target itself about 20 ps lower: the small-gate branch
+takes about 48 ps in its trunk repeaters, 45 ps in a cluster buffer of up to 28 loads, 50 ps in
+the clock gate and 44 ps in the leaf. This is the reading for the next tree change; no run has
+tried it.
+
 10. Where the cell area goes
 ============================
 
