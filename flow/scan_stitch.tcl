@@ -107,9 +107,23 @@ proc stitch_scan_chains {report_file} {
 
   set report [open $report_file w]
   dict for {chain flops} $chains {
-    # A chain must not end on a synchroniser's first stage: move one such flop to the front
-    for {set turn 0} {$turn < [llength $flops] && [is_sync_first_stage [lindex $flops end]]} {incr turn} {
-      set flops [linsert [lrange $flops 0 end-1] 0 [lindex $flops end]]
+    # A chain must not end on a synchroniser's first stage, whose output would
+    # reach scan_out. The last flop of the chain that is no such stage moves to
+    # the end: it stands beside them at the end of the serpentine, so every wire
+    # of the chain stays short. Moving the stage to the front instead put it,
+    # far from scan_in[5], at the start of lane 5's chain in run make-signoff-8,
+    # and its scan input missed the port's budget by 105.2 ps at SS after global
+    # route, and hold by 22.0 ps.
+    set last [llength $flops]
+    while {$last > 0 && [is_sync_first_stage [lindex $flops [expr {$last - 1}]]]} {
+      incr last -1
+    }
+    if {$last == 0} {
+      error "scan chain $chain holds synchroniser first stages only"
+    }
+    if {$last < [llength $flops]} {
+      set moved [lindex $flops [expr {$last - 1}]]
+      set flops [concat [lreplace $flops [expr {$last - 1}] [expr {$last - 1}]] [list $moved]]
     }
     set previous [scan_port_net "scan_in\[$chain\]"]
     foreach flop $flops {
