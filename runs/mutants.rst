@@ -85,3 +85,15 @@ The reasons below come from reading the RTL; no proof was run, except where a pr
   change none of the command's inputs, so the command still counts the mutant as a survivor;
   the command was not run for this change. The deskew run's damaged-SKP cases (design review,
   R3-1) exercise the logic.
+
+- Control mutant 98 of release 1.4's RTL after the two area changes (commit 6b1f9e6; lane 2's
+  ``beat_in`` stuck at 1 as the enable of the deskew's ``in_skp`` flop) survives. On the RTL
+  before those changes (commit 8fa3f6a) the sign-off command set the same mutant aside as one
+  that shows only in scan mode and drew mutant 110 in its place, which the bench caught (18 of
+  20); on the new RTL its scan-mode analysis reached the command's time limit, so the mutant
+  counts (17 of 20, bar 14). Reading the RTL: without a pop, ``in_skp`` takes ``cur_skp``, which
+  is ``in_skp`` itself on a continuation beat and, at a block start, the start's own SKP flag,
+  the value that the pop of that head gives it; a head that is not valid still holds the last
+  beat popped. A lane that is off pops nothing, and after it is admitted the deskew aligns at a
+  block start, whose flag comes from the head, not from ``in_skp``. So the mutant changes
+  nothing outside scan mode. No proof was run.
