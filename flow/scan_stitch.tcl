@@ -82,6 +82,37 @@ proc is_sync_first_stage {inst} {
   return [string match *.stage1* [$inst getName]]
 }
 
+# The chain with its last flop that is no synchroniser first stage moved to its end
+proc move_to_end {flops} {
+  set last [llength $flops]
+  while {$last > 0 && [is_sync_first_stage [lindex $flops [expr {$last - 1}]]]} {
+    incr last -1
+  }
+  if {$last == 0} {
+    error "scan stitch: a chain holds synchroniser first stages only"
+  }
+  if {$last == [llength $flops]} {
+    return $flops
+  }
+  set index [expr {$last - 1}]
+  return [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+}
+
+# The chain with its first flop that is no synchroniser first stage moved to its start
+proc move_to_start {flops} {
+  set first 0
+  while {$first < [llength $flops] && [is_sync_first_stage [lindex $flops $first]]} {
+    incr first
+  }
+  if {$first == [llength $flops]} {
+    error "scan stitch: a chain holds synchroniser first stages only"
+  }
+  if {$first == 0} {
+    return $flops
+  }
+  return [concat [list [lindex $flops $first]] [lreplace $flops $first $first]]
+}
+
 proc stitch_scan_chains {report_file} {
   global scan_chains
   set block [ord::get_db_block]
@@ -107,23 +138,19 @@ proc stitch_scan_chains {report_file} {
 
   set report [open $report_file w]
   dict for {chain flops} $chains {
-    # A chain must not end on a synchroniser's first stage, whose output would
-    # reach scan_out. The last flop of the chain that is no such stage moves to
-    # the end: it stands beside them at the end of the serpentine, so every wire
-    # of the chain stays short. Moving the stage to the front instead put it,
-    # far from scan_in[5], at the start of lane 5's chain in run make-signoff-8,
-    # and its scan input missed the port's budget by 105.2 ps at SS after global
-    # route, and hold by 22.0 ps.
-    set last [llength $flops]
-    while {$last > 0 && [is_sync_first_stage [lindex $flops [expr {$last - 1}]]]} {
-      incr last -1
-    }
-    if {$last == 0} {
-      error "scan chain $chain holds synchroniser first stages only"
-    }
-    if {$last < [llength $flops]} {
-      set moved [lindex $flops [expr {$last - 1}]]
-      set flops [concat [lreplace $flops [expr {$last - 1}] [expr {$last - 1}]] [list $moved]]
+    # A chain neither starts nor ends on a synchroniser's first stage. At the
+    # end, the stage's output would reach scan_out. At the start, the stage's
+    # scan input comes from scan_in, whose input delay counts from the lane's
+    # clock, so the crossing's max delay to the stage's cells times it too: in
+    # run make-signoff-8 lane 5's chain started on u_rd_gray_sync.stage1[1]
+    # in placement order, and its scan input missed the Gray limit of 700 ps by
+    # 105.2 ps at SS after global route, and hold by 22.0 ps. The nearest
+    # flop that is no such stage takes the end's or the start's place, so the
+    # chain's wires stay short.
+    set flops [move_to_end   $flops]
+    set flops [move_to_start $flops]
+    if {[is_sync_first_stage [lindex $flops 0]] || [is_sync_first_stage [lindex $flops end]]} {
+      error "scan stitch: chain $chain starts or ends on a synchroniser first stage"
     }
     set previous [scan_port_net "scan_in\[$chain\]"]
     foreach flop $flops {
