@@ -553,3 +553,27 @@ Measured changes (cell area change; utilisation; pre-placement worst slack where
 The two RTL changes are the next attempt at the target: each keeps the function, and together
 they meet 53% by a margin larger than the mapper's noise of 20 to 30 um2. They need the bench,
 the documents of the elastic buffer entry (specification, section 4) and a new layout.
+
+11. make-signoff-7 to make-signoff-10: release 1.4's final layout
+=================================================================
+
+Each is ``make signoff`` of the commit named in a fresh clone with an empty HOME, 4 threads a
+stage and 8 in the detailed router.
+
+make-signoff-8, commit 5acac48 (the two area changes of section 10 merged, with the ECO stage of
+section 9c): the floorplan holds cells of 9,813.4 um2 at scan size, 0.524 of the core, against
+0.533 before. The run stopped at global route after 3,458 s: setup at SS -105.2 ps and hold at
+FF -13.4 ps, below the stage's stop limits of -20 ps and -10 ps. One endpoint missed both:
+``g_lane[5].u_ebuf.u_rd_gray_sync.stage1[1]``'s scan input, the first flop of lane 5's scan
+chain in placement order. Its scan input comes from ``scan_in[5]``, whose input delay counts from
+rx_clk5, and the SDC's 700 ps max delay from core_clk and the rx_clks to the Gray pointers' first
+stages is set on the cells, so it timed the port's path too: required 678.4 ps, arrival 783.6 ps.
+The new RTL changed the placement order of lane 5's flops; in make-signoff-6 the chain started on
+``g_lane[5].u_ebuf.wdropped``. The scan stitch now keeps synchroniser first stages off both ends
+of a chain (merge f9395a6).
+
+make-signoff-9, commit 2641bcd, carried a first version of that change that only moved a stage
+off a chain's end (its commit message read the cause so; it was wrong). Its chain report showed
+lane 5's chain still starting on the same stage, and the run was ended (its process group
+killed) during gplace, after 11 minutes.
+
