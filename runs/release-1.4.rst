@@ -560,6 +560,16 @@ the documents of the elastic buffer entry (specification, section 4) and a new l
 Each is ``make signoff`` of the commit named in a fresh clone with an empty HOME, 4 threads a
 stage and 8 in the detailed router.
 
+make-signoff-7, commit b43e137 (release 1.4's RTL before the area changes, with the lane clock
+mux buffers and the ECO stage of section 9c), started at 03:27 UTC, ended after 12,373 s with
+``make signoff FAIL``. Its tree database equals e5's and m7's byte for byte, and its final DEF
+equals m7b's byte for byte (sha256 5463ea45...). Parts: four-state reset, final (8,330 s), the
+Gray report, both failure tests, metrics, the scan flush and its failure test passed. Failed:
+check-utilisation (0.533), the sign-off run (SIGNOFF FAIL, 27 passed, record failed, as m7b's),
+the clock report (core_clk 366.0 ps of insertion and 66.4 ps of skew at SS; rx_clk3 275.2 ps)
+and the shift-mode clock report (scan_clk 669.8 ps and 333.4 ps at SS, 409.3 ps and 208.9 ps at
+FF). It is the fallback layout of release 1.4's function if make-signoff-10 fails.
+
 make-signoff-8, commit 5acac48 (the two area changes of section 10 merged, with the ECO stage of
 section 9c): the floorplan holds cells of 9,813.4 um2 at scan size, 0.524 of the core, against
 0.533 before. The run stopped at global route after 3,458 s: setup at SS -105.2 ps and hold at
