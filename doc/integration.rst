@@ -133,8 +133,8 @@ scan_clk, the one clock of shift mode, misses both limits. The clock report meas
 mode (``make clock_report_shift``) since release 1.4's work; final-8's database is gone, so its
 row has no insertion or skew. On run final-11, the flow of release 1.3's RTL in one piece, scan_clk
 has 698.1 ps of insertion and 349.8 ps of skew at SS, and 407.9 ps and 207.6 ps at FF; on
-release 1.4's layout, run make-signoff-6, which is not signed off, 686.6 ps and 341.1 ps at SS and
-415.9 ps and 214.0 ps at FF. scan_clk
+release 1.4's layout, run make-signoff-10, which is not signed off, 727.8 ps and 391.2 ps at SS and
+438.2 ps and 248.5 ps at FF (make-signoff-6: 686.6 ps and 341.1 ps at SS). scan_clk
 reaches the ten clock muxes through a buffered net from its south-edge pin, up to 201 ps apart at
 SS on final-11's tree stage (93.3 ps at lane 0's mux, 294.1 ps at core_clk's), and below the muxes
 the trees differ by their own insertion. A shift-mode clock that meets the limits needs that net
@@ -573,7 +573,7 @@ scan                             chain 12 is 36 flops longer (1,491 flops); scan
 
 The sign-off state of release 1.3 is that of run signoff-turn-3 on
 run turn-5's database (SIGNOFF PASS), given in the README. Release 1.4, the repaired RTL, has a
-layout (run make-signoff-6) that is not signed off; the README gives its state, and the views
+layout (run make-signoff-10) that is not signed off; the README gives its state, and the views
 and figures here stay release 1.3's. Run make-signoff-2 rebuilt releases 1.2
 and 1.3 from a clean checkout with one ``make signoff`` (final DEFs equal to final-10's and
 turn-5's byte for byte), with SIGNOFF PASS for both configurations and every script passing. Untouched paths keep release 1.2's

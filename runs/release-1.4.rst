@@ -587,3 +587,50 @@ off a chain's end (its commit message read the cause so; it was wrong). Its chai
 lane 5's chain still starting on the same stage, and the run was ended (its process group
 killed) during gplace, after 11 minutes.
 
+make-signoff-10, commit f9395a6 (the area changes, the ECO stage of section 9c and the stitch
+change), started at 05:20 UTC. Lane 5's chain now starts on ``u_rd_gray_sync.q[1]``, the
+synchroniser's second stage. Flow: global route without overflow, repaired setup +0.1 ps at SS
+and hold +5.0 ps at FF with 140 hold buffers; route 0 violations (2,404 s); first ECO pass routed
+-10.6 ps SS, 102 pins over their slew limit, 237 cells changed, 482 nets rerouted; second pass
+read -10.1 ps SS and -7.5 ps FF hold, ran the setup repair (no crash) and changed 33 cells;
+final +15.1 ps setup at SS and +5.0 ps hold at FF on extracted wires. Parts:
+
+==========================  ======  ====================================================
+Part                        Result  Figures
+==========================  ======  ====================================================
+four-state reset            PASS    139 s
+final                       PASS    8,330 s
+check-utilisation           PASS    cells 9,813.4 um2 at scan size, 0.524 of the core
+signoff-run                 FAIL    SIGNOFF FAIL, 26 passed; electrical and record failed
+clock report                FAIL    core_clk 399.5 ps of insertion, 75.5 ps of skew at
+                                    SS; every rx_clk and reg_clk within both limits
+                                    (at most 278.7 ps, rx_clk5; skew at most 67.6 ps)
+clock report, shift mode    FAIL    scan_clk 727.8 ps and 391.2 ps at SS, 438.2 ps and
+                                    248.5 ps at FF
+Gray report                 PASS
+==========================  ======  ====================================================
+
+The parts after the Gray report had not ended when this record was written.
+
+Electrical: one pin over the 200 ps transition limit at SS, ``place13779/A`` at 207.6 ps. Its
+net is driven by ``load_slew17856`` (BUFx2), a buffer that the first ECO pass inserted, over
+27.7 fF of wire to two loads. The second pass read that layout and found 4 pins over 190 ps
+(its 5% margin); this pin was not among them, and a timing session on the final database with
+the flow's own extraction gives 189.2 ps at the buffer's output. The sign-off command's figure is
+about 9% above the flow's on this net, more than the ECO's margin. The record's figures moved
+with the new RTL and layout: 57,222 cells after synthesis (61,034 recorded), 708,300 um of wire,
+17,188 excepted endpoints.
+
+core_clk: the tree stage's balance target is quadrant 1's small-gate branch, which holds 3,556
+clock pins here (mean 386.7 ps on the stage's estimate) against 1,366 in make-signoff-7's
+placement (349.8 ps); the deskew's slot gates fell into that quadrant's branch. Insertion at SS
+rose from 366.0 to 399.5 ps.
+
+Run record-ms10 is the sign-off run from the main checkout at commit cebffc9 (the same RTL, bench
+and constraints) on make-signoff-10's build folder with ``--record``
+(``signoff run signoff/rxeq.toml -j 6 -D build=build/ms10 --record``). Lock passed, electrical
+failed on the same pin; the record it writes into ``runs/signoff.csv`` is not committed, since
+the layout is not signed off.
+
+CI run ci-m, ``.ci/run`` in a fresh clone of commit f9395a6 with an empty HOME: CI PASS after
+716 s; coverage 99.473% of lines and 98.675% of branches; mutants 27 of 30 and 17 of 20.

@@ -157,6 +157,22 @@ m7         c0a2c5c  eco        +15.1       0.0       +5.0 FF    0 at 0.3   0    
 m7b        8aad836  signoff    +9.8        0.0       +5.0 FF    0 at 0.3   0         15,255          m7 completed;
                                                                                                      SIGNOFF FAIL:
                                                                                                      record only
+make-      b43e137  signoff    +9.8        0.0       +5.0 FF    0 at 0.3   0         15,255          final DEF equal to
+signoff-7                                                                                            m7b's; SIGNOFF FAIL:
+                                                                                                     record only
+make-      5acac48  grt        -105.2      -105.2    -13.4 FF   0          -         15,010          stopped at global
+signoff-8                                                                                            route: scan_in[5] to
+                                                                                                     a Gray first stage
+make-      2641bcd  gplace     -           -         -          -          -         15,010          ended: first stitch
+signoff-9                                                                                            change, wrong reading
+make-      f9395a6  signoff    +15.1       0.0       +5.0 FF    0 at 0.3   0         15,010          SIGNOFF FAIL:
+signoff-                                                                                             electrical (1 pin,
+10                                                                                                   207.6 ps), record
+record-    cebffc9  signoff    +15.1       0.0       +5.0 FF    -          0         15,010          make-signoff-10's
+ms10                                                                                                 database, main
+                                                                                                     checkout, --record
+ci-m       f9395a6  ci         -           -         -          -          -         -               CI PASS, 716 s,
+                                                                                                     fresh clone, empty HOME
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
@@ -178,7 +194,7 @@ the main checkout, while a flow run used 4 to 8 of the 15 cores beside it. ci-d 
 outside the main checkout, on the machine that replaced the earlier one; there the lock check
 found no locked limits to compare and was not applicable, and every other part passed.
 final-10 and the ECO runs turn-1 to turn-6, make-signoff-1 and make-signoff-2 are in ``runs/final-10.rst`` and ``runs/turn.rst``;
-final-11, make-signoff-3 to make-signoff-6, fp-1, fp-2, the tree-stage runs e1 to e5, record-ms6, m7, the probes cA, cB, cE and m7b are in ``runs/release-1.4.rst`` (area there is cells at scan size and macros at
+final-11, make-signoff-3 to make-signoff-6, fp-1, fp-2, the tree-stage runs e1 to e5, record-ms6, m7, the probes cA, cB, cE, m7b, make-signoff-7 to make-signoff-10, record-ms10 and ci-m are in ``runs/release-1.4.rst`` (area there is cells at scan size and macros at
 the floorplan; e4's repaired setup was +1.6 ps, outside the range given); ci-i and ci-j are ``.ci/run`` with an empty HOME in fresh clones;
 ci-f is ``.ci/run`` with an empty HOME in a fresh clone of commit c3bb672, beside the ECO's flow;
 ci-g the same for commit 8e65bfc (the ECO's spacing stage and the coupling reader's failure test

@@ -8,7 +8,7 @@ macros, evaluates 28 receiver settings against each window with a 4-tap FIR and 
 model, and issues one coefficient request a lane. It is built in ASAP7 at a 1,125 MHz core clock
 with 18 macros.
 
-![routed layout of run make-signoff-6, release 1.4 (commit 1fb6aa4; not signed off): lane strip west, the 4 x 4 capture macro array, engines and control east, deskew south-east; no router violation](runs/release-1.4/make-signoff-6-layout.png)
+![routed layout of run make-signoff-10, release 1.4 (commit f9395a6; not signed off): lane strip west, the 4 x 4 capture macro array, engines and control east, deskew south-east; no router violation](runs/release-1.4/make-signoff-10-layout.png)
 
 **Release 1.4 is laid out and not signed off.** Its RTL is release 1.3's with ECO 1 folded in
 (the turnaround patches now stand in `rtl/` and `tb/`) and repairs of the faults that simulations
@@ -21,33 +21,43 @@ its first and last flags (fault 7). Each of these has a test that fails on relea
 bench runs rate8 and deskew (faults 1, 2, 4), stopped_clock (3, 5), reset_lengths (6), and the
 four-state reset run with a capture and an evaluation (7). A stop of a lane's clock shorter than
 about 16 beats loses line beats that nothing in the block sees (specification, section 5.1). The
-specification's sections 13 and 14.1 and the design review's section 5 list the repairs. CI run
-ci-l, `.ci/run` in a fresh clone of commit 3c91782 with an empty HOME, passes in 643 s.
+specification's sections 13 and 14.1 and the design review's section 5 list the repairs. Two
+area changes that keep the function bring utilisation at the floorplan to 0.524 (elastic buffer
+entry of 19 bits, inverted deskew slot flops; specification, sections 3, 4, 5.2 and 13). CI run
+ci-m, `.ci/run` in a fresh clone of commit f9395a6 with an empty HOME, passes in 716 s.
 
-Release 1.4's layout is run make-signoff-6: `make signoff` of commit 1fb6aa4 in a fresh clone
-with an empty HOME (`runs/release-1.4.rst`, section 9; the picture is
-`runs/release-1.4/make-signoff-6-layout.png`). The flow closed timing and routing: setup
-+15.9 ps at SS, hold +5.0 ps at FF on extracted wires, 0 router violations. Its sign-off run gave
-**SIGNOFF FAIL** with 26 checks passed (slack, equiv, gatesim, bench 24 of 24, coverage, mutants,
-crossings, clocks, drc, lvs, ir and power among them) and two failed:
+Release 1.4's layout is run make-signoff-10: `make signoff` of commit f9395a6 in a fresh clone
+with an empty HOME (`runs/release-1.4.rst`, section 11; excerpts in
+`runs/release-1.4/make-signoff-10-summary.txt`). The flow closed timing and routing: setup
++15.1 ps at SS, hold +5.0 ps at FF on extracted wires, 0 router violations, utilisation 0.524
+(check-utilisation passes). Its sign-off run gave **SIGNOFF FAIL** with 26 checks passed
+(slack, equiv, gatesim, bench 24 of 24, coverage, mutants, crossings, clocks, drc, lvs, ir and
+power among them) and two failed:
 
-- electrical: lane 3's clock mux, an AO21x1 by the rx_clk3 pin, drives the roots of its trees
-  over 16.2 fF of wire at 236.7 ps of slew at SS, against 200 ps (three pins). The eight lane
-  muxes drive such nets at 52 to 237 ps; the flow relieved core_clk's mux only. The tree stage
-  now puts a buffer beside each lane mux (merge 3a44f8f); run m7 routed it (mux nets at most
-  33.1 ps) but stopped in the second ECO pass on a tool crash, so no layout of it is complete.
-- record: `runs/signoff.csv` holds release 1.2's figures, and the run's 17,316 excepted endpoints
-  lie more than 2% from them. A layout that is not signed off is not recorded.
+- electrical: one pin, `place13779/A`, at 207.6 ps of transition at SS against 200 ps. A BUFx2
+  that the first ECO pass inserted drives 27.7 fF of wire to it; the second pass measured the
+  pin under its 5% margin (the flow's extraction gives about 189 ps), so the ECO's slew margin
+  is smaller than the difference between the flow's figure and the sign-off command's on this
+  net. A larger margin, or a repair stage on the final database, is the next step; not run.
+- record: `runs/signoff.csv` holds release 1.2's figures. The run record-ms10 from the main
+  checkout with `--record` wrote release 1.4's; they are not committed, since the layout is not
+  signed off.
 
-The project's parts of that `make signoff` failed on three targets of the specification that
-stay open: utilisation at the floorplan 53.3% against 53% (check-utilisation), core_clk's
-insertion at SS 374.5 ps against 350 ps and rx_clk3's 359.3 ps (clock report), and scan_clk in
-shift mode, 686.6 ps and 341.1 ps at SS against 350 ps and 80 ps (measured afterwards from the
-main checkout on the run's database, since its part depended on the functional report's part;
-commit 78aefac drops that dependency). The Gray report, both failure tests, metrics, the scan
-flush and its failure test, and the four-state reset run passed. The tree stage's new sink limit
-for small-gate leaves (commit b30b71d) closed the TT clock-pin slew that failed the earlier
-trial and make-signoff-5 (71.4 ps there, at most 54.1 ps here, limit 60 ps).
+The project's parts of that `make signoff` failed on two targets of the specification that stay
+open: core_clk's insertion at SS, 399.5 ps against 350 ps (skew 75.5 ps; the deskew's slot gates
+fell into one quadrant's small-gate branch, 3,556 clock pins against 1,366 in make-signoff-7),
+and scan_clk in shift mode, 727.8 ps and 391.2 ps at SS against 350 ps and 80 ps. Every rx_clk
+and reg_clk meets both limits at SS and FF; the lane clock mux buffers of the tree stage brought
+rx_clk3 from 359.3 ps (make-signoff-6) to 269.0 ps. The Gray report passed.
+
+make-signoff-7 (commit b43e137, release 1.4's RTL before the two area changes) is the other
+complete layout: SIGNOFF FAIL with 27 checks passed and only the record failed, utilisation
+0.533 (a miss), core_clk 366.0 ps at SS, scan_clk 669.8 ps and 333.4 ps. Its final DEF equals
+that of run m7b byte for byte. The ECO stage now runs its setup repair only when setup misses
+(run m7's second pass had crashed OpenROAD in that repair with setup met; probes cA, cB, cE,
+section 9c), and the scan stitch keeps synchroniser first stages off both ends of a chain
+(make-signoff-8 stopped at global route on `scan_in[5]`'s path to a Gray pointer first stage that
+began lane 5's chain).
 
 **Release 1.3 stays the last signed-off release**, described below; its RTL is that of
 commit 090f681 with the patches of `eco/turnaround/` applied.
@@ -116,14 +126,14 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Setup, func, SS / TT / FF | slack >= 0 | +15.2 / +204.3 / +263.2 ps, the worst of register paths and output ports (signoff-14 on final-10 gives the same figures: at TT and FF the worst is the output port `scan_out[14]`; register paths alone +251.9 / +299.7) | met |
 | Hold, func, SS / TT / FF | slack >= 0 | +9.3 / +8.3 / +5.0 ps | met |
 | Setup and hold, shift | slack >= 0 | setup +5.56 ns or more; hold +9.3 / +8.3 / +5.0 ps | met |
-| Transition, capacitance, fanout | 200 ps and the kit's limits | 0 pins over; worst transition 190.0 ps at SS; release 1.4 (make-signoff-6): 3 pins over, on lane 3's clock mux net at 236.7 ps at SS | met for release 1.2 and 1.3; missed for release 1.4 |
+| Transition, capacitance, fanout | 200 ps and the kit's limits | 0 pins over; worst transition 190.0 ps at SS; release 1.4: make-signoff-10, 1 pin over, `place13779/A` at 207.6 ps at SS, on a net that the first ECO pass buffered (make-signoff-6: 3 pins on lane 3's clock mux net at 236.7 ps; make-signoff-7: 0 over) | met for release 1.2 and 1.3; missed for release 1.4 |
 | Router violations, DRC beyond a stock block, LVS | none | 0, 0 (64 of 320 windows), no short or open | met |
-| Clock slew at TT | 60 ps | 54.5 ps; release 1.4: clocks check PASS in make-signoff-6, at most 54.1 ps on its route stage's database (71.4 ps and a fail in make-signoff-5) | met |
+| Clock slew at TT | 60 ps | 54.5 ps; release 1.4: clocks check PASS in make-signoff-10, at most 56 ps (`u_deskew.slot_data_n[2505]`); 54.1 ps in make-signoff-6 (71.4 ps and a fail in make-signoff-5) | met |
 | Port registers within 5% of the period of the mean clock arrival | 44.4 ps (core_clk) | every domain within; at most 18.9 ps on core_clk at SS | met |
-| Insertion delay, every domain, SS and FF | 350 ps | core_clk 341.9 / 215.8 ps (SS / FF); rx_clk0 279.4 / 152.5; rx_clk1 309.2 / 165.9; rx_clk2 231.1 / 129.2; rx_clk3 317.8 / 171.0; rx_clk4 248.8 / 138.0; rx_clk5 284.1 / 157.9; rx_clk6 237.9 / 132.9; rx_clk7 272.9 / 150.6; reg_clk 166.5 / 87.8 (`runs/final-8/clock_report.txt`); scan_clk in shift mode: not measured on release 1.2 or 1.3 (databases gone), 698.1 / 407.9 ps on run final-11; release 1.4 (make-signoff-6): core_clk 374.5 / 234.2 ps, rx_clk3 359.3 / 191.4 ps, the other rx_clk and reg_clk at most 316.2 / 168.8 ps, scan_clk 686.6 / 415.9 ps | missed for scan_clk; met for the ten functional clocks of release 1.2 and 1.3; missed for core_clk and rx_clk3 in release 1.4 |
-| Skew, every domain, SS and FF | 80 ps | core_clk 61.3 / 45.3 ps (SS / FF); rx_clk0 49.0 / 24.1; rx_clk1 52.7 / 28.0; rx_clk2 20.8 / 11.8; rx_clk3 40.2 / 25.9; rx_clk4 21.5 / 13.0; rx_clk5 30.9 / 21.7; rx_clk6 23.3 / 14.6; rx_clk7 22.3 / 12.6; reg_clk 11.8 / 8.9 (final-8); scan_clk in shift mode: not measured on release 1.2 or 1.3, 349.8 / 207.6 ps on run final-11 (`runs/release-1.4/final-11-summary.txt`); release 1.4 (make-signoff-6): core_clk 72.5 / 50.8 ps, every rx_clk and reg_clk at most 34.3 / 21.7 ps, scan_clk 341.1 / 214.0 ps | missed for scan_clk; met for the ten functional clocks |
+| Insertion delay, every domain, SS and FF | 350 ps | core_clk 341.9 / 215.8 ps (SS / FF); rx_clk0 279.4 / 152.5; rx_clk1 309.2 / 165.9; rx_clk2 231.1 / 129.2; rx_clk3 317.8 / 171.0; rx_clk4 248.8 / 138.0; rx_clk5 284.1 / 157.9; rx_clk6 237.9 / 132.9; rx_clk7 272.9 / 150.6; reg_clk 166.5 / 87.8 (`runs/final-8/clock_report.txt`); scan_clk in shift mode: not measured on release 1.2 or 1.3 (databases gone), 698.1 / 407.9 ps on run final-11; release 1.4 (make-signoff-10): core_clk 399.5 / 256.7 ps, every rx_clk and reg_clk at most 278.7 / 161.5 ps, scan_clk 727.8 / 438.2 ps (make-signoff-7: core_clk 366.0 / 230.9 ps, rx_clk at most 275.2 ps at SS, scan_clk 669.8 / 409.3 ps; make-signoff-6: core_clk 374.5 ps, rx_clk3 359.3 ps) | missed for scan_clk; met for the ten functional clocks of release 1.2 and 1.3; missed for core_clk in release 1.4 |
+| Skew, every domain, SS and FF | 80 ps | core_clk 61.3 / 45.3 ps (SS / FF); rx_clk0 49.0 / 24.1; rx_clk1 52.7 / 28.0; rx_clk2 20.8 / 11.8; rx_clk3 40.2 / 25.9; rx_clk4 21.5 / 13.0; rx_clk5 30.9 / 21.7; rx_clk6 23.3 / 14.6; rx_clk7 22.3 / 12.6; reg_clk 11.8 / 8.9 (final-8); scan_clk in shift mode: not measured on release 1.2 or 1.3, 349.8 / 207.6 ps on run final-11 (`runs/release-1.4/final-11-summary.txt`); release 1.4 (make-signoff-10): core_clk 75.5 / 59.3 ps, every rx_clk and reg_clk at most 67.6 / 42.1 ps, scan_clk 391.2 / 248.5 ps (make-signoff-7: core_clk 66.4 / 47.9 ps, scan_clk 333.4 / 208.9 ps) | missed for scan_clk; met for the ten functional clocks |
 | Gray buses: data path / spread | 700 ps / 150 ps | worst 222.6 ps / 121.7 ps at SS, with the common-path credit (`runs/final-8/gray_report.txt`) | met |
-| Utilisation at the floorplan | 53% | 52.7% in the fixed outline, ABC's buffers out; 58.2% of the core after routing (release 1.2); release 1.4: 53.3% (runs fp-2, make-signoff-5 and make-signoff-6); two RTL changes measured at 52.40% in synthesis runs, not made (`runs/release-1.4.rst`, section 10) | met for release 1.2 and 1.3; missed for release 1.4 |
+| Utilisation at the floorplan | 53% | 52.7% in the fixed outline, ABC's buffers out; 58.2% of the core after routing (release 1.2); release 1.4: 52.4% (cells 9,813.4 um2 at scan size; make-signoff-10, check-utilisation PASS) after two RTL area changes (`runs/release-1.4.rst`, sections 10 and 11); 53.3% before them (runs fp-2, make-signoff-5 to make-signoff-7) | met |
 | Die area (locked goal) | at most 30,130 um2 | 158.49 x 190.08 um = 30,125.8 um2 | met |
 | Aspect ratio, west edge long | <= 1.3 | 1.205, lane pins on the west edge | met |
 | Signal layers | M2 to M7 | wires on M2 to M7 only | met |
@@ -131,13 +141,13 @@ table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0
 | Static IR drop | 3% per rail | VDD 1.23%, VSS 1.73% at 157.3 mW (TT, workload) | met |
 | Port buffers | every data port | every data port buffered (electrical check); the 11 clock ports on their trees | met |
 | Turnaround | 16,000 core cycles | 14,388 (bench run workload) | met |
-| Coverage | 90% lines and branches | 99.45% / 98.61% (release 1.2); release 1.4's RTL 99.47% / 98.68% (ci-k) | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (release 1.2; survivors in `runs/mutants.rst`); release 1.4's RTL 27 of 30, 18 of 20 (ci-k): survivors 10, 22, 27 (the rollback mutant that `make prove-deskew` covers), 100 and 102, the kinds that `runs/mutants.rst` gives reasons for. In ci-j's draw mutant 1 (the SKP mismatch term of `align_lost` stuck at 0) survived; run deskew now makes a SKP mismatch while aligned and catches it | met |
+| Coverage | 90% lines and branches | 99.45% / 98.61% (release 1.2); release 1.4's RTL 99.47% / 98.68% (ci-k; 99.473% / 98.675% after the area changes in ci-m and make-signoff-10) | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (release 1.2; survivors in `runs/mutants.rst`); after the area changes 27 of 30 and 17 of 20 (ci-m, make-signoff-10): control mutant 98, which the command set aside as scan-only before, now survives because its scan-mode proof reached the command's time limit (reasons in `runs/mutants.rst`); release 1.4's RTL 27 of 30, 18 of 20 (ci-k): survivors 10, 22, 27 (the rollback mutant that `make prove-deskew` covers), 100 and 102, the kinds that `runs/mutants.rst` gives reasons for. In ci-j's draw mutant 1 (the SKP mismatch term of `align_lost` stuck at 0) survived; run deskew now makes a SKP mismatch while aligned and catches it | met |
 | Scan flush, 16 chains | every chain | pass, and its failure test | met |
 | Four-state reset run | no unknown control output | pass; for release 1.4 the run adds a capture, an evaluation and RESULT reads, on the RTL written by Yosys as multiplexers (ci-k) | met |
-| CI time | about 20 minutes | 643 s for release 1.4 (run ci-l, commit 3c91782, coverage 99.47% / 98.68%, mutants 27 of 30 and 18 of 20); 584 s in ci-k (commit caa8444, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable; in the main checkout it runs and passes); 614 s in ci-j, 646 s in ci-i; 531 s in ci-h (release 1.3, commit 4e420be) | met |
-| Flow to GDS | one command | release 1.2 in 7,534 s and release 1.3's ECO in 2,825 s more, from a clean checkout in one command (make-signoff-2, commit 090f681); 7,672 s for release 1.2 in final-9 (commit 77ea017); release 1.4 in 7,451 s in one command from a clean checkout (make-signoff-6, commit 1fb6aa4) | met |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, release run signoff-turn-4, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty; release 1.4: SIGNOFF FAIL in make-signoff-6 (electrical and record; 26 passed), and in run record-ms6 from the main checkout on its database (commit 78aefac, with --record: 27 passed, electrical failed; its record was not committed) | met for release 1.2 and 1.3; missed for release 1.4 |
+| CI time | about 20 minutes | 716 s for release 1.4 (run ci-m, commit f9395a6, a fresh clone with an empty HOME); 643 s in ci-l (commit 3c91782, coverage 99.47% / 98.68%, mutants 27 of 30 and 18 of 20); 584 s in ci-k (commit caa8444, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable; in the main checkout it runs and passes); 614 s in ci-j, 646 s in ci-i; 531 s in ci-h (release 1.3, commit 4e420be) | met |
+| Flow to GDS | one command | release 1.2 in 7,534 s and release 1.3's ECO in 2,825 s more, from a clean checkout in one command (make-signoff-2, commit 090f681); 7,672 s for release 1.2 in final-9 (commit 77ea017); release 1.4 in one command from a clean checkout: the final part took 8,330 s in make-signoff-10 (commit f9395a6), 7,451 s in make-signoff-6 | met |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, release run signoff-turn-4, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty; release 1.4: SIGNOFF FAIL in make-signoff-10 (electrical, one pin at 207.6 ps, and record; 26 passed) and in record-ms10 from the main checkout with --record (electrical; its record not committed); make-signoff-7, the RTL before the area changes: 27 passed, record failed; make-signoff-6: electrical and record | met for release 1.2 and 1.3; missed for release 1.4 |
 
 ## Closed and open
 
@@ -206,19 +216,26 @@ Closed in the closure pass (`runs/runs.rst` lists the runs):
 
 Open:
 
-- Release 1.4 (`signoff/pending`): its layout make-signoff-6 fails the sign-off run on the lane
-  clock mux nets (electrical) and on the record; utilisation at the floorplan 53.3% against 53%;
-  core_clk's insertion at SS 374.5 ps and rx_clk3's 359.3 ps against 350 ps; scan_clk over both
-  limits in shift mode. Four tree-stage changes (runs e1 to e4) moved core_clk's latest clock pin
-  by -2.7 to +3.0 ps, so the small-gate branch, not a leaf, sets the insertion. Synthesis runs
-  measured two RTL changes that meet 53% together (52.40%, `runs/release-1.4.rst`, section 10);
-  they are not made. No `make signoff` of the commits after 1fb6aa4 has run: they change the
-  Makefile (78aefac), records, documents and the tree stage (merge 3a44f8f: a BUFx12 beside each
-  lane clock mux drives the lane's tree roots, for the electrical failure; run e5 at the tree
-  stage, `runs/release-1.4.rst`, section 9a). Run m7 took that tree through routing (0
-  violations; the mux nets at most 33.1 ps of slew at SS) and the first ECO pass (no pin over its
-  slew limit), and stopped when OpenROAD crashed (signal 11) in the second pass's setup repair;
-  it has no final database and no sign-off run (section 9b).
+- Release 1.4 (`signoff/pending`): its layout make-signoff-10 (commit f9395a6) fails the
+  sign-off run on one pin's transition (207.6 ps at SS on a net that the first ECO pass buffered;
+  the ECO's 5% slew margin is below the difference between the flow's extraction and the
+  sign-off command's on that net) and on the record; core_clk's insertion at SS is 399.5 ps
+  against 350 ps (366.0 ps in make-signoff-7, whose placement put 1,366 small-gate clock pins in
+  the slowest branch against 3,556 here); scan_clk misses both limits in shift mode. Four
+  tree-stage changes (runs e1 to e4) moved core_clk's latest clock pin by -2.7 to +3.0 ps; a
+  tree that spreads one quadrant's small gates over more taps has not been tried
+  (`runs/release-1.4.rst`, sections 9e and 11). The next layout needs a larger ECO slew margin
+  or a repair stage judged by the sign-off figure, then `make signoff` again and a committed
+  record.
+- The ECO stage's setup repair crashed OpenROAD (signal 11, `GlobalRouter::addDirtyNet` from a
+  cell swap) in run m7's second pass; it now runs only when setup misses at SS. In
+  make-signoff-10 the second pass did miss setup (-10.1 ps), ran the repair and did not crash;
+  the cause inside the tool was not found, so a later run can meet it again.
+- Release 1.4's area changes: the deskew takes the ordered-set flag from the elastic buffer
+  entry and no longer checks it against the block-start flag; only the lane front end makes
+  them agree (the discard proof takes the entry as free inputs and passes). The slot flops are
+  now named `slot_data_n`; the integration notes' port-register example names a flop of
+  release 1.2's database (`u_deskew.slot_data[3020]`).
 - The ECO stages repair no clock net: the second ECO pass of make-signoff-6 reported the three
   pins of lane 3's mux net over their slew limit and went on, and only the sign-off run failed
   on them.
