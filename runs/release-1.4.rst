@@ -628,9 +628,14 @@ rose from 366.0 to 399.5 ps.
 
 Run record-ms10 is the sign-off run from the main checkout at commit cebffc9 (the same RTL, bench
 and constraints) on make-signoff-10's build folder with ``--record``
-(``signoff run signoff/rxeq.toml -j 6 -D build=build/ms10 --record``). Lock passed, electrical
-failed on the same pin; the record it writes into ``runs/signoff.csv`` is not committed, since
-the layout is not signed off.
+(``signoff run signoff/rxeq.toml -j 6 -D build=build/ms10 --record``), from 07:41 to 08:30 UTC beside
+make-signoff-10's own parts::
+
+    SIGNOFF FAIL rxeq (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Lock passed, electrical failed on the same pin. The 14 figures it wrote into ``runs/signoff.csv``
+(cell area 11,285 um2, 708,300 um of wire, 158.19 mW, setup +15.061 ps, hold +4.855 ps, 17,188
+excepted endpoints) are not committed, since the layout is not signed off.
 
 CI run ci-m, ``.ci/run`` in a fresh clone of commit f9395a6 with an empty HOME: CI PASS after
 716 s; coverage 99.473% of lines and 98.675% of branches; mutants 27 of 30 and 17 of 20.
