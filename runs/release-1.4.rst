@@ -614,10 +614,14 @@ The parts after the Gray report had not ended when this record was written.
 
 Electrical: one pin over the 200 ps transition limit at SS, ``place13779/A`` at 207.6 ps. Its
 net is driven by ``load_slew17856`` (BUFx2), a buffer that the first ECO pass inserted, over
-27.7 fF of wire to two loads. The second pass read that layout and found 4 pins over 190 ps
-(its 5% margin); this pin was not among them, and a timing session on the final database with
-the flow's own extraction gives 189.2 ps at the buffer's output. The sign-off command's figure is
-about 9% above the flow's on this net, more than the ECO's margin. The record's figures moved
+27.7 fF of wire to two loads. A timing session at SS with the flow's own extraction (the
+project's report set-up, one thread) gives 207.6 ps at ``place13779/A`` and 189.2 ps at the
+buffer's output, on the second pass's input (``eco.odb`` with ``eco.spef``) and on the final
+database alike: the flow and the sign-off command agree. The second pass reported this pin as
+its one pin over the limit on the routed wires; its electrical repair (``repair_design`` with a
+5% margin) found 4 violations and buffered 4 nets, left this net unchanged, and the stage went
+on. Why the repair passed over the net was not traced; that it judged the net by its driver's
+slew, under its 190 ps target, is a reading, not a finding. The record's figures moved
 with the new RTL and layout: 57,222 cells after synthesis (61,034 recorded), 708,300 um of wire,
 17,188 excepted endpoints.
 

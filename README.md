@@ -35,10 +35,11 @@ with an empty HOME (`runs/release-1.4.rst`, section 11; excerpts in
 power among them) and two failed:
 
 - electrical: one pin, `place13779/A`, at 207.6 ps of transition at SS against 200 ps. A BUFx2
-  that the first ECO pass inserted drives 27.7 fF of wire to it; the second pass measured the
-  pin under its 5% margin (the flow's extraction gives about 189 ps), so the ECO's slew margin
-  is smaller than the difference between the flow's figure and the sign-off command's on this
-  net. A larger margin, or a repair stage on the final database, is the next step; not run.
+  that the first ECO pass inserted drives 27.7 fF of wire to it. The flow's own extraction gives
+  the same 207.6 ps at that pin (189.2 ps at the buffer's output), and the second ECO pass
+  reported it as its one pin over the limit; its electrical repair left the net unchanged and
+  the stage went on. The ECO stage needs to check each load pin after its repair and stop or
+  repair again where one stays over; not made or run.
 - record: `runs/signoff.csv` holds release 1.2's figures. The run record-ms10 from the main
   checkout with `--record` wrote release 1.4's; they are not committed, since the layout is not
   signed off.
@@ -217,15 +218,14 @@ Closed in the closure pass (`runs/runs.rst` lists the runs):
 Open:
 
 - Release 1.4 (`signoff/pending`): its layout make-signoff-10 (commit f9395a6) fails the
-  sign-off run on one pin's transition (207.6 ps at SS on a net that the first ECO pass buffered;
-  the ECO's 5% slew margin is below the difference between the flow's extraction and the
-  sign-off command's on that net) and on the record; core_clk's insertion at SS is 399.5 ps
+  sign-off run on one pin's transition (207.6 ps at SS on a net that the first ECO pass buffered,
+  which the second pass reported and did not repair) and on the record; core_clk's insertion at SS is 399.5 ps
   against 350 ps (366.0 ps in make-signoff-7, whose placement put 1,366 small-gate clock pins in
   the slowest branch against 3,556 here); scan_clk misses both limits in shift mode. Four
   tree-stage changes (runs e1 to e4) moved core_clk's latest clock pin by -2.7 to +3.0 ps; a
   tree that spreads one quadrant's small gates over more taps has not been tried
-  (`runs/release-1.4.rst`, sections 9e and 11). The next layout needs a larger ECO slew margin
-  or a repair stage judged by the sign-off figure, then `make signoff` again and a committed
+  (`runs/release-1.4.rst`, sections 9e and 11). The next layout needs an ECO stage that checks every load
+  pin after its repair and repairs again or stops, then `make signoff` again and a committed
   record.
 - The ECO stage's setup repair crashed OpenROAD (signal 11, `GlobalRouter::addDirtyNet` from a
   cell swap) in run m7's second pass; it now runs only when setup misses at SS. In
