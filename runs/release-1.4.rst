@@ -619,7 +619,7 @@ project's report set-up, one thread) gives 207.6 ps at ``place13779/A`` and 189.
 buffer's output, on the second pass's input (``eco.odb`` with ``eco.spef``) and on the final
 database alike: the flow and the sign-off command agree. The second pass reported this pin as
 its one pin over the limit on the routed wires; its electrical repair (``repair_design`` with a
-5% margin) found 4 violations and buffered 4 nets, left this net unchanged, and the stage went
+5% margin) found 4 violations and inserted 3 buffers in 4 nets, left this net unchanged, and the stage went
 on. Why the repair passed over the net was not traced; that it judged the net by its driver's
 slew, under its 190 ps target, is a reading, not a finding. The record's figures moved
 with the new RTL and layout: 57,222 cells after synthesis (61,034 recorded), 708,300 um of wire,
