@@ -608,9 +608,13 @@ clock report                FAIL    core_clk 399.5 ps of insertion, 75.5 ps of s
 clock report, shift mode    FAIL    scan_clk 727.8 ps and 391.2 ps at SS, 438.2 ps and
                                     248.5 ps at FF
 Gray report                 PASS
+both failure tests          PASS    clock report 239 s, Gray report 157 s
+metrics                     PASS
+scan flush, failure test    PASS    535 s and 566 s
 ==========================  ======  ====================================================
 
-The parts after the Gray report had not ended when this record was written.
+The run ended at 08:50 UTC after 12,627 s with ``make signoff FAIL``: signoff-run,
+signoff-clock-report and signoff-clock-report-shift.
 
 Electrical: one pin over the 200 ps transition limit at SS, ``place13779/A`` at 207.6 ps. Its
 net is driven by ``load_slew17856`` (BUFx2), a buffer that the first ECO pass inserted, over

@@ -49,7 +49,8 @@ open: core_clk's insertion at SS, 399.5 ps against 350 ps (skew 75.5 ps; the des
 fell into one quadrant's small-gate branch, 3,556 clock pins against 1,366 in make-signoff-7),
 and scan_clk in shift mode, 727.8 ps and 391.2 ps at SS against 350 ps and 80 ps. Every rx_clk
 and reg_clk meets both limits at SS and FF; the lane clock mux buffers of the tree stage brought
-rx_clk3 from 359.3 ps (make-signoff-6) to 269.0 ps. The Gray report passed.
+rx_clk3 from 359.3 ps (make-signoff-6) to 269.0 ps. The four-state reset run, the Gray report, both
+failure tests, metrics, the scan flush and its failure test passed; the run took 12,627 s.
 
 make-signoff-7 (commit b43e137, release 1.4's RTL before the two area changes) is the other
 complete layout: SIGNOFF FAIL with 27 checks passed and only the record failed, utilisation
