@@ -185,7 +185,8 @@ proc trunk_path {name feed from to} {
 # and a leaf buffer later, so gates and flops have taps of their own. Gates
 # with many sinks have a tap of their own a quadrant and a tree below each
 # gate. Returns the nets for the tree builder, the points to balance, the
-# small gates and report lines.
+# small gates, the small-gate taps and sub-taps (sub-taps first) and report
+# lines.
 proc build_core_trunk {port} {
   global clock_trunk_buffer clock_tap_buffer clock_gate_direct_max
   set block [ord::get_db_block]
@@ -238,6 +239,7 @@ proc build_core_trunk {port} {
   set tree_nets   {}
   set taps        {}
   set small_gates {}
+  set gate_drivers {}
   set report      {}
   foreach quadrant [lsort [dict keys $quadrants]] {
     set members {}
@@ -262,7 +264,7 @@ proc build_core_trunk {port} {
           lappend taps [list $tap A]
         }
         gates {
-          cluster_gates $name $iterms $tap_net
+          set gate_drivers [concat $gate_drivers [cluster_gates $name $iterms $tap_net] [list $tap]]
           lappend taps [list $tap A]
           foreach iterm $iterms {
             lappend small_gates [$iterm getInst]
@@ -284,7 +286,7 @@ proc build_core_trunk {port} {
   dict for {side fields} $roots {
     [[lindex $fields 0] findITerm A] connect $root
   }
-  return [list $tree_nets $taps $small_gates $report]
+  return [list $tree_nets $taps $small_gates $gate_drivers $report]
 }
 
 # Tap and tree root in one
@@ -326,23 +328,48 @@ proc merge_tree_roots {tree_nets} {
 # their box until a half holds at most clock_gate_cluster_max; one buffer
 # at each cluster's centroid drives it from the tap. Two levels where the
 # tree builder made three for 243 deskew gates (probe runs before run cts-3).
-proc split_cluster {iterms} {
+proc split_cluster {iterms {most ""}} {
   global clock_gate_cluster_max
-  if {[llength $iterms] <= $clock_gate_cluster_max} {
+  if {$most eq ""} {
+    set most $clock_gate_cluster_max
+  }
+  if {[llength $iterms] <= $most} {
     return [list $iterms]
   }
   lassign [split_halves $iterms] first second
-  return [concat [split_cluster $first] [split_cluster $second]]
+  return [concat [split_cluster $first $most] [split_cluster $second $most]]
 }
 
+# A tap with more than clock_gate_tap_fanout_max clusters drives sub-taps
+# instead: its gates split in halves until a half holds at most that many
+# clusters' worth, and a sub-tap at each half's centroid drives the half's
+# clusters. In run make-signoff-10 quadrant 1's gate tap drove 32 cluster
+# buffers at 120.6 ps of slew at SS and took 75 ps, and its branch (3,556
+# clock pins, tree-stage mean 386.7 ps) set the arrival that every other
+# tap was padded to; with sub-taps that branch's tree-stage mean was
+# 370.1 ps (tree-stage run x2 on the same placement). Returns the sub-taps.
 proc cluster_gates {name iterms tap_net} {
-  global clock_tap_buffer
-  set count 0
-  foreach cluster [split_cluster $iterms] {
-    set buffer [trunk_buffer ${name}_c$count $clock_tap_buffer [centroid $cluster] $tap_net]
-    move_loads $cluster [[$buffer findITerm Y] getNet]
-    incr count
+  global clock_tap_buffer clock_gate_cluster_max clock_gate_tap_fanout_max
+  set groups [list $iterms]
+  if {[llength [split_cluster $iterms]] > $clock_gate_tap_fanout_max} {
+    set groups [split_cluster $iterms [expr {$clock_gate_cluster_max * $clock_gate_tap_fanout_max}]]
   }
+  set subtaps {}
+  set count 0
+  foreach group $groups {
+    set feed $tap_net
+    if {[llength $groups] > 1} {
+      set subtap [trunk_buffer ${name}_t[llength $subtaps] $clock_tap_buffer [centroid $group] $tap_net]
+      lappend subtaps $subtap
+      set feed [[$subtap findITerm Y] getNet]
+    }
+    foreach cluster [split_cluster $group] {
+      set buffer [trunk_buffer ${name}_c$count $clock_tap_buffer [centroid $cluster] $feed]
+      move_loads $cluster [[$buffer findITerm Y] getNet]
+      incr count
+    }
+  }
+  return $subtaps
 }
 
 # Small gates
@@ -676,4 +703,151 @@ proc balance_taps {points} {
       [pins_mean [dict get $pins $point]]]
   }
   return $report
+}
+
+# scan_clk trunk
+# scan_clk reaches each clock root through the scan input of its clock mux,
+# an AND of scan_clk and test_mode. It is a clock of shift mode only, so the
+# placement stage's electrical repair buffered it as a data net: in run
+# make-signoff-10 the south-edge port drove a BUFx16f in the south-west
+# corner, and two BUFx2 up the west edge fed the core and register muxes
+# 313 um of wire from the port, 329.5 ps after it at SS, while lane 1's mux
+# saw the edge at 68.7 ps. Shift mode's insertion (727.8 ps) and skew
+# (391.2 ps) come from that gap and the core tree below it. The repair's
+# buffers go, and a root beside the port feeds one leg a group of scan
+# inputs: the inputs of muxes whose functional clock port lies on one die
+# edge form a group, split in halves across its longer side until no group
+# spans more than a trunk hop. Each leg has repeaters one a hop, as the core
+# trunk, and ends on a buffer at its group's centroid. On that run's
+# placement the tree stage's shift-mode figures at SS fell from 808.0 to
+# 621.8 ps of insertion and from 436.0 to 261.3 ps of skew (tree-stage run
+# x1, placement wires). Returns report lines.
+proc port_edge {port} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set box   [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edges [list [list [expr {$x - [$die xMin]}] west] [list [expr {[$die xMax] - $x}] east] \
+                  [list [expr {$y - [$die yMin]}] south] [list [expr {[$die yMax] - $y}] north]]
+  return [lindex [lsort -integer -index 0 $edges] 0 1]
+}
+
+proc split_span {iterms span_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lmap iterm $iterms {lindex [iterm_centre $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [iterm_centre $iterm] 1}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $iterms] < 2 || $span <= $span_um} {
+    return [list $iterms]
+  }
+  lassign [split_halves $iterms] first second
+  return [concat [split_span $first $span_um] [split_span $second $span_um]]
+}
+
+proc build_scan_trunk {port functional_ports} {
+  global clock_trunk_buffer clock_tap_buffer clock_trunk_hop_um clock_gate_slew_max
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set port_net [[$block findBTerm $port] getNet]
+
+  # Scan inputs of the clock muxes, by the functional port of each mux
+  set owner {}
+  foreach functional $functional_ports {
+    set mux [clock_mux $functional]
+    foreach iterm [$mux getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set owner [[$iterm getNet] getName] $functional
+      }
+    }
+  }
+
+  # The buffers between the port and the scan inputs, and the scan inputs
+  set buffers {}
+  set inputs  {}
+  set nets    [list $port_net]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[output_iterm $inst] getNet]
+        continue
+      }
+      set and_net [[output_iterm $inst] getNet]
+      if {![dict exists $owner [$and_net getName]]} {
+        error "scan trunk: $port reaches [$inst getName], which feeds no clock mux"
+      }
+      lappend inputs [list $iterm [dict get $owner [$and_net getName]]]
+    }
+  }
+  if {[llength $inputs] != [llength $functional_ports]} {
+    error "scan trunk: $port reaches [llength $inputs] clock mux scan inputs, expected [llength $functional_ports]"
+  }
+  foreach entry $inputs {
+    [lindex $entry 0] disconnect
+  }
+  foreach inst $buffers {
+    set below [[output_iterm $inst] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    if {[llength [$below getITerms]] == 0 && [llength [$below getBTerms]] == 0} {
+      odb::dbNet_destroy $below
+    }
+  }
+
+  # Root beside the port, two rows inside the core
+  set core  [$block getCoreArea]
+  set row   [[[lindex [$block getRows] 0] getSite] getHeight]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + 2 * $row), [$core xMax] - 2 * $row)}]
+  set y [expr {min(max($y, [$core yMin] + 2 * $row), [$core yMax] - 2 * $row)}]
+  set root_point [list $x $y]
+  set root [trunk_buffer scan_trunk_root $clock_trunk_buffer $root_point $port_net]
+  set root_net [[$root findITerm Y] getNet]
+
+  # Groups by die edge of the functional port, then by span
+  set edges {}
+  foreach entry $inputs {
+    lassign $entry iterm functional
+    dict lappend edges [port_edge $functional] $iterm
+  }
+  set report [list [format "scan trunk: %d buffers of the placement repair removed, root at %.1f %.1f um" \
+    [llength $buffers] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  set count 0
+  foreach edge [lsort [dict keys $edges]] {
+    foreach group [split_span [dict get $edges $edge] $clock_trunk_hop_um] {
+      set name  scan_trunk_leg$count
+      set point [centroid $group]
+      set feed  [trunk_path $name $root_net $root_point $point]
+      set end   [trunk_buffer $name $clock_tap_buffer $point $feed]
+      move_loads $group [[$end findITerm Y] getNet]
+      lappend report [list $end $edge [lmap iterm $group {[$iterm getInst] getName}]]
+      incr count
+    }
+  }
+  return $report
+}
+
+# Sizes the ends of the scan_clk legs once their wires are estimated;
+# returns report lines
+proc size_scan_trunk {report} {
+  global clock_tap_buffer clock_trunk_buffer clock_gate_slew_max
+  set lines [list [lindex $report 0]]
+  foreach entry [lrange $report 1 end] {
+    lassign $entry end edge loads
+    set slew [size_driver $end [list $clock_tap_buffer $clock_trunk_buffer] $clock_gate_slew_max]
+    lappend lines [format "scan trunk: %s %s, %s edge, %d scan inputs, slew %.1f ps at them: %s" \
+      [$end getName] [[$end getMaster] getName] $edge [llength $loads] $slew [join $loads {, }]]
+  }
+  return $lines
 }

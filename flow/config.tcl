@@ -99,8 +99,10 @@ set setup_margin_cts   10
 # Core trunk: root and repeater cell, tap cell, longest trunk wire between buffers in um
 set clock_trunk_buffer      BUFx24_ASAP7_75t_L
 set clock_tap_buffer        BUFx16f_ASAP7_75t_L
-# 100 um: at 90, run final-3's 180 and 184 um legs to small-gate taps took a second repeater (33 to 43 ps)
-set clock_trunk_hop_um      100
+# 110 um: on make-signoff-10's placement the 207 um leg to quadrant 1's small-gate tap took two
+# repeaters at 100 um and one at 110, and core_clk's insertion at the tree stage fell from 397.9 to
+# 382.3 ps at SS (tree-stage runs x2 and x3); 125 um built the same core trunk (run x4)
+set clock_trunk_hop_um      110
 # A clock gate with at most this many flops drives them through one leaf buffer
 set clock_gate_direct_max   24
 # A small gate that stands further than this from its flops' centroid, in um,
@@ -112,6 +114,8 @@ set clock_gate_far_um       30
 # its ICGx5 took 66.7 ps; with 12 that branch's mean arrival fell from 355.7 to
 # 349.8 ps (tree-stage runs e1 and e3 on make-signoff-5's placement)
 set clock_gate_cluster_max  12
+# Most cluster buffers on one small-gate tap; a tap with more drives sub-taps
+set clock_gate_tap_fanout_max 6
 # Sizes tried for gate leaf buffers and for small gates, smallest first
 set clock_gate_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
                              BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

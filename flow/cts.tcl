@@ -90,12 +90,16 @@ foreach port [lsort [lmap bterm [$block getBTerms] {$bterm getName}]] {
 }
 puts "cts: $mux_buffers lane clock muxes buffered"
 
+# scan_clk trunk from its port to the scan inputs of the ten clock muxes
+set functional_clock_ports [lsearch -all -inline -not -exact $clock_ports scan_clk]
+set scan_trunk [build_scan_trunk scan_clk $functional_clock_ports]
+
 # core_clk trunk, then trees below its taps and its large clock gates only.
 # Listed nets get trees; the trunk above them is kept as placed. A second
 # run of the tree builder in one session keeps the first run's wire unit,
 # which stops its characterisation (CTS-0065), and crashes while placing
 # dummy loads, so the unit is reset and this run places none.
-lassign [build_core_trunk core_clk] core_tree_nets core_taps core_small_gates trunk_report
+lassign [build_core_trunk core_clk] core_tree_nets core_taps core_small_gates gate_taps trunk_report
 lassign [buffer_small_gates $core_small_gates] gate_leaves far_leaves
 cts::reset_wire_segment_distance_unit
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -103,6 +107,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -clk_nets [join $core_tree_nets " "]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set scan_trunk_report [size_scan_trunk $scan_trunk]
+# Small-gate taps and sub-taps, sub-taps first, since they load their tap
+set gate_taps_unmet {}
+foreach driver $gate_taps {
+  set slew [size_driver $driver [list $clock_tap_buffer $clock_trunk_buffer] $clock_gate_slew_max]
+  if {$slew > $clock_gate_slew_max} {
+    lappend gate_taps_unmet [format "%s %.1f ps" [$driver getName] $slew]
+  }
+}
 lassign [size_gate_leaves $gate_leaves $far_leaves $clock_gate_leaf_buffers $clock_gate_sizes \
   $clock_gate_slew_max $clock_gate_sink_slew_max] gate_sizes leaves_unmet gate_splits far_moved small_gates_unmet
 
@@ -132,6 +145,10 @@ foreach line [concat $trunk_report $balance_report] {
 }
 puts $out "small clock gates and their leaf buffers: $gate_sizes; $gate_splits leaf splits in halves"
 puts $out "gate leaf buffers beside a gate over $clock_gate_far_um um from its flops: [dict size $far_leaves], $far_moved of them moved towards their flops"
+puts $out "small-gate taps and sub-taps: [llength $gate_taps], over $clock_gate_slew_max ps at their loads with the largest size: [llength $gate_taps_unmet] [join $gate_taps_unmet {, }]"
+foreach line $scan_trunk_report {
+  puts $out $line
+}
 puts $out "taps and gates that took their tree's root buffer: [llength $merged_taps]"
 foreach tap $merged_taps {
   puts $out "  [$tap getName] [[$tap getMaster] getName]"

@@ -69,6 +69,110 @@ set eco_slew_margin    5
 set eco_port_margin    8
 set eco_port_pads_max  3
 
+# Load pins over their slew limit, from the timer's report: a list of
+# {pin limit slew}. A line that the parse does not know stops the stage.
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set found {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+        || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      error "eco: slew report line not understood: $line"
+    }
+    lappend found [list $pin $limit $slew]
+  }
+  if {[llength $found] != [sta::max_slew_violation_count]} {
+    error "eco: the slew report lists [llength $found] pins, the timer counts [sta::max_slew_violation_count]"
+  }
+  return $found
+}
+
+# Larger sizes of a cell in its own family and threshold voltage, by area,
+# with the same pins and none of the flow's excluded cells
+proc larger_sizes {cell_name} {
+  global dont_use
+  if {![regexp {^(.*?)x(p?[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $cell_name -> family size suffix]} {
+    return {}
+  }
+  set current [lindex [get_lib_cells */$cell_name] 0]
+  set area    [get_property $current area]
+  set pins    [lsort [lmap pin [get_lib_pins -of_objects $current] {get_name $pin}]]
+  set sizes   {}
+  foreach cell [get_lib_cells */${family}x*_$suffix] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(p?\[0-9\]+f?)_$suffix\$" $name]} {
+      continue
+    }
+    set excluded 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {$excluded || [get_property $cell area] <= $area
+        || [lsort [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]] ne $pins} {
+      continue
+    }
+    dict set sizes $name [get_property $cell area]
+  }
+  return [lmap item [lsort -real -index 1 [lmap {name area} $sizes {list $name $area}]] {lindex $item 0}]
+}
+
+# Drivers of loads still over their slew limit take larger sizes
+# repair_design judges each net without wires in this session (EST-0027:
+# no estimated parasitics, wire load models), while the timer reads the
+# routed wires from the SPEF. In run make-signoff-10 the second pass saw
+# place13779/A at 207.6 ps at SS against 200 ps, on 27.7 fF of wire from a
+# BUFx2 of the first pass; its repair left that net as it was, and sign-off
+# failed on that pin. On that database the BUFx2 as a BUFx4 gave 133.3 ps
+# with the same wires (probe q5). Each such driver takes the smallest
+# larger size of its cell that brings every load of its net within the
+# limit less the margin, or the largest. Returns report lines.
+proc upsize_slew_drivers {margin_percent} {
+  set lines {}
+  set done  {}
+  foreach entry [slew_violators] {
+    lassign $entry pin_name limit slew
+    set pin    [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports $pin_name]
+    }
+    set net    [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      lappend lines [format "slew %s %.1f ps: no single driving cell pin" $pin_name $slew]
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set cell_name [get_full_name $cell]
+    if {[dict exists $done $cell_name]} {
+      continue
+    }
+    dict set done $cell_name 1
+    set loads  [concat [get_pins -of_objects $net -filter "direction == input"] [list $pin]]
+    set target [expr {$limit * (1.0 - $margin_percent / 100.0)}]
+    set before [get_property $cell ref_name]
+    set worst  $slew
+    foreach size [larger_sizes $before] {
+      replace_cell $cell [lindex [get_lib_cells */$size] 0]
+      set worst 0.0
+      foreach load $loads {
+        set worst [expr {max($worst, [get_property $load slew_max])}]
+      }
+      if {$worst <= $target} {
+        break
+      }
+    }
+    lappend lines [format "slew %s %.1f ps: driver %s %s to %s, worst load now %.1f ps (target %.1f ps)" \
+      $pin_name $slew $cell_name $before [get_property $cell ref_name] $worst $target]
+  }
+  return $lines
+}
+
 proc worst_slack {corner min_max} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
 }
@@ -225,6 +329,10 @@ if {[worst_slack SS max] >= 0 && [worst_slack FF min] >= 0 && [worst_slack SS mi
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $eco_slew_margin
+  foreach line [upsize_slew_drivers $eco_slew_margin] {
+    report_line $line
+  }
+  report_line "slew           [sta::max_slew_violation_count] pins over their limit after the electrical repair"
   # Setup repair only where setup misses at SS. In run m7 the second pass met
   # setup at +9.8 ps and missed hold by 0.4 ps at FF; its setup repair, run
   # for the margin alone, stopped OpenROAD with signal 11 at its first cell
