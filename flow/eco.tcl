@@ -92,7 +92,12 @@ proc slew_violators {} {
 }
 
 # Larger sizes of a cell in its own family and threshold voltage, by area,
-# with the same pins and none of the flow's excluded cells
+# with the same pins. The flow's excluded cells stay out, except where a
+# pattern excludes the cell's whole family: the scan flops (SDF*) and clock
+# gates (ICG*) are kept from the resizer, and a scan flop that drives a load
+# over its limit may still take a larger scan flop. In a first pass on
+# make-signoff-10's routed database two such nets, each from an SDFHx1,
+# kept 6 pins over the limit (probe e6).
 proc larger_sizes {cell_name} {
   global dont_use
   if {![regexp {^(.*?)x(p?[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $cell_name -> family size suffix]} {
@@ -109,7 +114,7 @@ proc larger_sizes {cell_name} {
     }
     set excluded 0
     foreach pattern $dont_use {
-      if {[string match $pattern $name]} {
+      if {[string match $pattern $name] && ![string match $pattern ${family}x]} {
         set excluded 1
       }
     }
