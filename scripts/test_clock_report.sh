@@ -48,7 +48,7 @@ fi
 
 # Shift mode: scan_clk on every clock root, core_clk's sinks the latest. The
 # limits are raised to 10 ps above the good database's own figures, so that the
-# good database passes and a slow buffer ahead of core_clk's mux fails them.
+# good database passes and slow buffers ahead of core_clk's mux fail them.
 : "${SHIFT_SDC:?SHIFT_SDC names the shift mode constraints}"
 DB=$db BAD_DB=$work/bad_scan.odb $openroad tests/cases/bad_scan_clock.tcl > "$work/make_scan.log" 2>&1 || {
   tail -5 "$work/make_scan.log"
@@ -79,7 +79,7 @@ if env DB="$work/bad_scan.odb" SPEF="$spef" MODE=shift SDC_FILE="$SHIFT_SDC" INS
      SKEW_MAX_PS=$shift_skew $openroad scripts/clock_report.tcl > "$work/shift_slow.log" 2>&1 ||
    ! grep -q '^scan_clk .* FAIL$' "$work/shift_slow.log" ||
    ! grep -q '^CLOCK REPORT SS shift FAIL' "$work/shift_slow.log"; then
-  echo "test_clock_report: shift: the slow scan_clk buffer did not fail scan_clk"
+  echo "test_clock_report: shift: the slow scan_clk buffers did not fail scan_clk"
   tail -5 "$work/shift_slow.log"
   status=1
 else
@@ -104,4 +104,4 @@ if [ $status -ne 0 ]; then
   echo "test_clock_report: FAIL"
   exit 1
 fi
-echo "test_clock_report: PASS (a weak leaf, a slow scan_clk buffer, a SPEF without nets and a missing SPEF were reported)"
+echo "test_clock_report: PASS (a weak leaf, slow scan_clk buffers, a SPEF without nets and a missing SPEF were reported)"
