@@ -130,16 +130,12 @@ sign-off run signoff-11 (figures clock_arrival_scan_clk_shift). The functional m
 signoff-11 (figures clock_arrival_*) agree with the clock report's to 0.1 ps.
 
 scan_clk, the one clock of shift mode, misses both limits. The clock report measures it in shift
-mode (``make clock_report_shift``) since release 1.4's work; final-8's database is gone, so its
-row has no insertion or skew. On run final-11, the flow of release 1.3's RTL in one piece, scan_clk
-has 698.1 ps of insertion and 349.8 ps of skew at SS, and 407.9 ps and 207.6 ps at FF; on
-release 1.4's layout, run make-signoff-10, which is not signed off, 727.8 ps and 391.2 ps at SS and
-438.2 ps and 248.5 ps at FF (make-signoff-6: 686.6 ps and 341.1 ps at SS). scan_clk
-reaches the ten clock muxes through a buffered net from its south-edge pin, up to 201 ps apart at
-SS on final-11's tree stage (93.3 ps at lane 0's mux, 294.1 ps at core_clk's), and below the muxes
-the trees differ by their own insertion. A shift-mode clock that meets the limits needs that net
-balanced to the muxes and the trees' differences made up on the scan side; no layout has done
-that yet.
+mode (``make clock_report_shift``). final-8's database is gone, so its row has no insertion or
+skew. On run final-11, the flow of release 1.3's RTL in one piece, scan_clk has 698.1 ps of
+insertion and 349.8 ps of skew at SS, and 407.9 ps and 207.6 ps at FF; it reaches the ten clock
+muxes through a net that the placement stage buffered as data, up to 201 ps apart at SS on
+final-11's tree stage (93.3 ps at lane 0's mux, 294.1 ps at core_clk's). Release 1.4's layout
+gives scan_clk a trunk of its own to the muxes (section 12).
 
 =========  =============  =============  =============  =============  =============  =============
 Domain     Insertion SS   Skew SS        Insertion FF   Skew FF        Mean arrival   Mean arrival
@@ -572,11 +568,50 @@ scan                             chain 12 is 36 flops longer (1,491 flops); scan
 ===============================  ===================================================================
 
 The sign-off state of release 1.3 is that of run signoff-turn-3 on
-run turn-5's database (SIGNOFF PASS), given in the README. Release 1.4, the repaired RTL, has a
-layout (run make-signoff-10) that is not signed off; the README gives its state, and the views
-and figures here stay release 1.3's. Run make-signoff-2 rebuilt releases 1.2
+run turn-5's database (SIGNOFF PASS), given in the README. Section 12 gives what release 1.4
+changes. Run make-signoff-2 rebuilt releases 1.2
 and 1.3 from a clean checkout with one ``make signoff`` (final DEFs equal to final-10's and
 turn-5's byte for byte), with SIGNOFF PASS for both configurations and every script passing. Untouched paths keep release 1.2's
 worst slack: setup at SS +15.23 ps against +15.22 ps, hold at FF +4.99 ps in both. Ten touched
 nets of the read term carry a spacing rule of three times the layer spacing on M2 to M7 (rule
 ``eco_space3`` in the database); the LEF view is unchanged by it.
+
+12. Release 1.4: repaired RTL, new layout
+=========================================
+
+Release 1.4 is release 1.3's RTL with repairs of seven faults of the deskew, the capture slot,
+the register port and the capture read (specification, sections 3.2, 4, 5.1 and 13; interface
+document, section 4.1), and two area changes that keep the function. It was laid out again from
+its RTL: run make-signoff-12, ``make signoff`` of commit baaae1d in a fresh clone. Its sign-off
+run gives SIGNOFF PASS with 28 checks; core_clk's insertion delay and scan_clk in shift mode miss
+the specification's limits (section 3.2 and below). What changes for integration is listed
+below; figures are make-signoff-12's.
+
+===============================  ===================================================================
+Item                             Release 1.4 against release 1.3
+===============================  ===================================================================
+function                         the deskew, capture slot, register port reset and capture read
+                                 repairs; no new register or port behaviour beyond them
+ports, pins, outline             no port added, removed or renamed; the floorplan stage places
+                                 every pin as in section 2, and the outline is unchanged
+placement                        a new placement of the whole block; the sections above that give
+                                 release 1.2's figures do not describe it
+clock trees                      core_clk 365.4 / 72.6 ps of insertion / skew at SS and 226.0 /
+                                 42.5 ps at FF, over the insertion limit at SS; rx_clk0-7 at most
+                                 282.1 / 65.0 ps at SS and 165.5 / 40.6 ps at FF; reg_clk 128.8 /
+                                 3.8 ps at SS; scan_clk in shift mode 566.7 / 208.3 ps at SS and
+                                 362.6 / 143.6 ps at FF, through a trunk of its own from its pin to
+                                 the ten clock muxes (specification, section 11.2)
+mean clock arrival               core_clk 306.0 ps at SS and 189.3 ps at FF (the clock report's
+                                 mean arrival); port budgets count from it (section 4.1)
+timing                           setup +5.6 ps at SS on register paths, hold +4.9 ps at FF (the
+                                 sign-off slack check); every port register within 5% of its
+                                 clock's period of the mean arrival (core_clk at most 22.1 ps)
+power and IR                     158.1 mW at TT on the workload; worst rail 1.20% (VDD)
+scan                             chains of 665 flops (lanes), 100 (register port) and 1,466
+                                 (core); scan ports unchanged
+views                            the views of section 8, written from make-signoff-12's final
+                                 database by ``flow/views.tcl`` (run views-ms12); ``make views``
+                                 after ``make signoff`` writes them
+===============================  ===================================================================
+
