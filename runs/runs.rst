@@ -173,6 +173,30 @@ ms10                                                                            
                                                                                                      checkout, --record
 ci-m       f9395a6  ci         -           -         -          -          -         -               CI PASS, 716 s,
                                                                                                      fresh clone, empty HOME
+x1 to x5   a8c47ac  cts        +10.2       0.0       +4.6 FF    -          -         -               tree stage on
+           (work)                                                                                    make-signoff-10's
+                                                                                                     placement; figures
+                                                                                                     of x3, the one taken
+q5, q7,    a8c47ac  eco        +15.1       0.0       +5.0 FF    -          -         -               ECO slew probes; e6:
+e6         baaae1d                                                                                   0 pins over after
+                                                                                                     repair
+make-      669e884  -          -           -         -          -          -         -               ended after 8 min
+signoff-                                                                                             (scan-flop upsizing)
+11
+ci-n       669e884  ci         -           -         -          -          -         -               CI PASS, 524 s,
+                                                                                                     fresh clone, empty HOME
+make-      baaae1d  signoff    +5.6        0.0       +4.9 FF    0 at 0.3   0         15,010          SIGNOFF PASS (28);
+signoff-                                                                                             make signoff FAIL:
+12                                                                                                   clock reports
+test-      273ac08  test       -           -         -          -          -         -               clock report
+clock-                                                                                               failure test PASS
+ms12                                                                                                 on make-signoff-12
+views-     baaae1d  views      -           -         -          -          -         -               views of
+ms12                                                                                                 make-signoff-12
+record-    baaae1d  signoff    +5.6        0.0       +4.9 FF    -          0         15,010          SIGNOFF PASS (28,
+ms12                                                                                                 lock); --record
+ci-o       21d01bd  ci         -           -         -          -          -         -               CI PASS, 654 s,
+                                                                                                     fresh clone, empty HOME
 =========  =======  =========  ==========  ========  =========  =========  ========  ==============  ===================
 
 From route-4 on, timing is the extracted or global-route figure with propagated clocks named in
@@ -194,7 +218,7 @@ the main checkout, while a flow run used 4 to 8 of the 15 cores beside it. ci-d 
 outside the main checkout, on the machine that replaced the earlier one; there the lock check
 found no locked limits to compare and was not applicable, and every other part passed.
 final-10 and the ECO runs turn-1 to turn-6, make-signoff-1 and make-signoff-2 are in ``runs/final-10.rst`` and ``runs/turn.rst``;
-final-11, make-signoff-3 to make-signoff-6, fp-1, fp-2, the tree-stage runs e1 to e5, record-ms6, m7, the probes cA, cB, cE, m7b, make-signoff-7 to make-signoff-10, record-ms10 and ci-m are in ``runs/release-1.4.rst`` (area there is cells at scan size and macros at
+final-11, make-signoff-3 to make-signoff-6, fp-1, fp-2, the tree-stage runs e1 to e5, record-ms6, m7, the probes cA, cB, cE, m7b, make-signoff-7 to make-signoff-10, record-ms10, ci-m, the tree-stage runs x1 to x5, the probes q5, q7 and e6, make-signoff-11, make-signoff-12, test-clock-ms12, views-ms12, record-ms12, ci-n and ci-o are in ``runs/release-1.4.rst`` (area there is cells at scan size and macros at
 the floorplan; e4's repaired setup was +1.6 ps, outside the range given); ci-i and ci-j are ``.ci/run`` with an empty HOME in fresh clones;
 ci-f is ``.ci/run`` with an empty HOME in a fresh clone of commit c3bb672, beside the ECO's flow;
 ci-g the same for commit 8e65bfc (the ECO's spacing stage and the coupling reader's failure test

@@ -1,18 +1,18 @@
 name,figure,value
 rxeq,bench_turnaround_cycles,14388
-rxeq,cell_area_um2,11285.2
+rxeq,cell_area_um2,11278.7
 rxeq,core_area_um2,28638.6
 rxeq,die_area_um2,30125.8
 rxeq,excepted_endpoints,17188
 rxeq,exceptions,22
-rxeq,hold_slack_ns,0.004855
+rxeq,hold_slack_ns,0.004929
 rxeq,max_delays_ns,12.5886
 rxeq,period_ns,0.8889
-rxeq,power_mw,158.193
-rxeq,setup_slack_ns,0.015061
+rxeq,power_mw,158.095
+rxeq,setup_slack_ns,0.005623
 rxeq,synth_cells,57222
 rxeq,timed_endpoints,51150
-rxeq,wire_length_um,708302
+rxeq,wire_length_um,707722
 rxeq_turn,bench_turnaround_cycles,14388
 rxeq_turn,cell_area_um2,11343.6
 rxeq_turn,core_area_um2,28638.6

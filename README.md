@@ -8,9 +8,10 @@ macros, evaluates 28 receiver settings against each window with a 4-tap FIR and 
 model, and issues one coefficient request a lane. It is built in ASAP7 at a 1,125 MHz core clock
 with 18 macros.
 
-![routed layout of run make-signoff-10, release 1.4 (commit f9395a6; not signed off): lane strip west, the 4 x 4 capture macro array, engines and control east, deskew south-east; no router violation](runs/release-1.4/make-signoff-10-layout.png)
+![routed layout of run make-signoff-12, release 1.4 (commit baaae1d): lane strip west, the 4 x 4 capture macro array, engines and control east, deskew south-east; no router violation](runs/release-1.4/make-signoff-12-layout.png)
 
-**Release 1.4 is laid out and not signed off.** Its RTL is release 1.3's with ECO 1 folded in
+**Release 1.4 is laid out and its sign-off run passes; two clock targets of the specification
+stay open.** Its RTL is release 1.3's with ECO 1 folded in
 (the turnaround patches now stand in `rtl/` and `tb/`) and repairs of the faults that simulations
 of release 1.3 showed: the deskew's search is released by the holding lane's elastic buffer level
 and recognises the EIEOS of both rates (faults 1, 2 and 4; specification, sections 4 and 5.1),
@@ -23,46 +24,43 @@ four-state reset run with a capture and an evaluation (7). A stop of a lane's cl
 about 16 beats loses line beats that nothing in the block sees (specification, section 5.1). The
 specification's sections 13 and 14.1 and the design review's section 5 list the repairs. Two
 area changes that keep the function bring utilisation at the floorplan to 0.524 (elastic buffer
-entry of 19 bits, inverted deskew slot flops; specification, sections 3, 4, 5.2 and 13). CI run
-ci-m, `.ci/run` in a fresh clone of commit f9395a6 with an empty HOME, passes in 716 s.
+entry of 19 bits, inverted deskew slot flops; specification, sections 3, 4, 5.2 and 13).
 
-Release 1.4's layout is run make-signoff-10: `make signoff` of commit f9395a6 in a fresh clone
-with an empty HOME (`runs/release-1.4.rst`, section 11; excerpts in
-`runs/release-1.4/make-signoff-10-summary.txt`). The flow closed timing and routing: setup
-+15.1 ps at SS, hold +5.0 ps at FF on extracted wires, 0 router violations, utilisation 0.524
-(check-utilisation passes). Its sign-off run gave **SIGNOFF FAIL** with 26 checks passed
-(slack, equiv, gatesim, bench 24 of 24, coverage, mutants, crossings, clocks, drc, lvs, ir and
-power among them) and two failed:
+Release 1.4's layout is run make-signoff-12: `make signoff` of commit baaae1d in a fresh clone
+with an empty HOME (`runs/release-1.4.rst`, section 12; excerpts in
+`runs/release-1.4/make-signoff-12-summary.txt`). The commits after baaae1d change the clock
+report's failure test (273ac08), records and documents. The flow closed timing and routing: setup +5.6 ps at SS and hold +4.9 ps at
+FF on extracted wires (the sign-off slack check), 0 router violations, utilisation 0.524 at the
+floorplan. Its sign-off run gave **SIGNOFF PASS** with 28 checks passed, record among them (the
+lock check is not applicable in a clone outside the main checkout, where the command finds no
+locked limits). Run record-ms12, the sign-off run from the main checkout on the same build with
+`--record`, gave **SIGNOFF PASS** with 28 checks passed, lock among them, and wrote this
+layout's figures into `runs/signoff.csv`. Of the project's parts, the four-state reset run, the utilisation
+check, the Gray report and its failure test, metrics, the scan flush and its failure test
+passed; the two clock reports failed on the targets below, and the clock report's failure test
+failed on its shift-mode case, whose bad input (one slow buffer ahead of core_clk's mux) moved
+scan_clk by 5.8 ps, under its 10 ps margin, once the trunk put that buffer beside its loads.
+The test now slows every buffer from the port to the mux (commit 273ac08) and passes on the same
+database (run test-clock-ms12). `make signoff` ended in FAIL after 12,956 s on those three
+parts. CI run ci-o, `.ci/run` in a fresh clone of commit 21d01bd with an empty HOME, passes in
+654 s.
 
-- electrical: one pin, `place13779/A`, at 207.6 ps of transition at SS against 200 ps. A BUFx2
-  that the first ECO pass inserted drives 27.7 fF of wire to it. The flow's own extraction gives
-  the same 207.6 ps at that pin (189.2 ps at the buffer's output), and the second ECO pass
-  reported it as its one pin over the limit; its electrical repair left the net unchanged and
-  the stage went on. The ECO stage needs to check each load pin after its repair and stop or
-  repair again where one stays over; not made or run.
-- record: `runs/signoff.csv` holds release 1.2's figures. The run record-ms10 from the main
-  checkout with `--record` wrote release 1.4's; they are not committed, since the layout is not
-  signed off.
+Two targets of the specification stay open on this layout, both listed in `signoff/pending`:
 
-The project's parts of that `make signoff` failed on two targets of the specification that stay
-open: core_clk's insertion at SS, 399.5 ps against 350 ps (skew 75.5 ps; the deskew's slot gates
-fell into one quadrant's small-gate branch, 3,556 clock pins against 1,366 in make-signoff-7),
-and scan_clk in shift mode, 727.8 ps and 391.2 ps at SS against 350 ps and 80 ps. Every rx_clk
-and reg_clk meets both limits at SS and FF; the lane clock mux buffers of the tree stage brought
-rx_clk3 from 359.3 ps (make-signoff-6) to 269.0 ps. The four-state reset run, the Gray report, both
-failure tests, metrics, the scan flush and its failure test passed; the run took 12,627 s.
+- core_clk's insertion delay at SS: 365.4 ps against 350 ps (skew 72.6 ps; 226.0 ps and 42.5 ps
+  at FF). The slowest branch is a small-gate branch of the deskew, and the tree stage pads every
+  other branch to it.
+- scan_clk in shift mode: 566.7 ps of insertion and 208.3 ps of skew at SS, 362.6 ps and
+  143.6 ps at FF, against 350 ps and 80 ps. This stays within the figures at which the miss was
+  accepted (686.6 / 341.1 ps at SS and 415.9 / 214.0 ps at FF). scan_clk reaches the ten clock
+  muxes through a trunk of its own (specification, section 11.2): at SS the edge is at the core
+  clock mux 202.6 ps after the port, and core_clk's tree below the mux takes 364.1 ps to the
+  latest pin.
 
-make-signoff-7 (commit b43e137, release 1.4's RTL before the two area changes) is the other
-complete layout: SIGNOFF FAIL with 27 checks passed and only the record failed, utilisation
-0.533 (a miss), core_clk 366.0 ps at SS, scan_clk 669.8 ps and 333.4 ps. Its final DEF equals
-that of run m7b byte for byte. The ECO stage now runs its setup repair only when setup misses
-(run m7's second pass had crashed OpenROAD in that repair with setup met; probes cA, cB, cE,
-section 9c), and the scan stitch keeps synchroniser first stages off both ends of a chain
-(make-signoff-8 stopped at global route on `scan_in[5]`'s path to a Gray pointer first stage that
-began lane 5's chain).
+Every rx_clk and reg_clk meets both limits at SS and FF.
 
-**Release 1.3 stays the last signed-off release**, described below; its RTL is that of
-commit 090f681 with the patches of `eco/turnaround/` applied.
+**Release 1.3 is the last release whose `make signoff` passed every part**, described below;
+its RTL is that of commit 090f681 with the patches of `eco/turnaround/` applied.
 
 The ECO scripts and patches of release 1.3 (`eco/turnaround/`, with its make file and its sign-off
 configuration `eco/turnaround/rxeq_turn.toml`) are outside the build and CI now; they run at
@@ -117,39 +115,43 @@ slack check's.
 
 **Release 1.2** is run final-8 (`runs/final-8.rst`), rebuilt unchanged as final-10: the flow of
 commit 77ea017, SIGNOFF PASS in signoff-11 (28 checks) and in the release run signoff-12 (29).
-The targets table below gives release 1.2's figures; release 1.3 differs from it only as the
-table above shows. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0 was run final-4
+The targets table below gives release 1.4's figures; the table above compares release 1.3 with
+release 1.2. Release 1.1 was run final-6 (`runs/final-6.rst`); release 1.0 was run final-4
 (`runs/final-4.rst`).
 
 ## Targets
 
-| Target | Limit | Measured (run final-8, commit 77ea017, and its sign-off run signoff-11, unless named) | State |
+The figures are those of release 1.4's layout, run make-signoff-12 (`make signoff` of commit
+baaae1d in a fresh clone), from its sign-off run and the project's parts of that `make signoff`,
+unless a row names another run. Slack figures are the sign-off slack check's.
+
+| Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, func, SS / TT / FF | slack >= 0 | +15.2 / +204.3 / +263.2 ps, the worst of register paths and output ports (signoff-14 on final-10 gives the same figures: at TT and FF the worst is the output port `scan_out[14]`; register paths alone +251.9 / +299.7) | met |
-| Hold, func, SS / TT / FF | slack >= 0 | +9.3 / +8.3 / +5.0 ps | met |
-| Setup and hold, shift | slack >= 0 | setup +5.56 ns or more; hold +9.3 / +8.3 / +5.0 ps | met |
-| Transition, capacitance, fanout | 200 ps and the kit's limits | 0 pins over; worst transition 190.0 ps at SS; release 1.4: make-signoff-10, 1 pin over, `place13779/A` at 207.6 ps at SS, on a net that the first ECO pass buffered (make-signoff-6: 3 pins on lane 3's clock mux net at 236.7 ps; make-signoff-7: 0 over) | met for release 1.2 and 1.3; missed for release 1.4 |
+| Setup, func, SS / TT / FF | slack >= 0 | register paths +5.6 / +240.4 / +283.3 ps; output ports +76.2 / +183.8 / +243.8 ps (`scan_out[13]`) | met |
+| Hold, func, SS / TT / FF | slack >= 0 | +19.7 / +10.1 / +4.9 ps | met |
+| Setup and hold, shift | slack >= 0 | setup +5.56 ns or more; hold +19.7 / +10.1 / +5.0 ps | met |
+| Transition, capacitance, fanout | 200 ps and the kit's limits | 0 pins over at SS, TT and FF in both modes; worst transition 190.8 ps at SS (`g_lane[0].u_ebuf.storage[191]/SI`) | met |
 | Router violations, DRC beyond a stock block, LVS | none | 0, 0 (64 of 320 windows), no short or open | met |
-| Clock slew at TT | 60 ps | 54.5 ps; release 1.4: clocks check PASS in make-signoff-10, at most 56 ps (`u_deskew.slot_data_n[2505]`); 54.1 ps in make-signoff-6 (71.4 ps and a fail in make-signoff-5) | met |
-| Port registers within 5% of the period of the mean clock arrival | 44.4 ps (core_clk) | every domain within; at most 18.9 ps on core_clk at SS | met |
-| Insertion delay, every domain, SS and FF | 350 ps | core_clk 341.9 / 215.8 ps (SS / FF); rx_clk0 279.4 / 152.5; rx_clk1 309.2 / 165.9; rx_clk2 231.1 / 129.2; rx_clk3 317.8 / 171.0; rx_clk4 248.8 / 138.0; rx_clk5 284.1 / 157.9; rx_clk6 237.9 / 132.9; rx_clk7 272.9 / 150.6; reg_clk 166.5 / 87.8 (`runs/final-8/clock_report.txt`); scan_clk in shift mode: not measured on release 1.2 or 1.3 (databases gone), 698.1 / 407.9 ps on run final-11; release 1.4 (make-signoff-10): core_clk 399.5 / 256.7 ps, every rx_clk and reg_clk at most 278.7 / 161.5 ps, scan_clk 727.8 / 438.2 ps (make-signoff-7: core_clk 366.0 / 230.9 ps, rx_clk at most 275.2 ps at SS, scan_clk 669.8 / 409.3 ps; make-signoff-6: core_clk 374.5 ps, rx_clk3 359.3 ps) | missed for scan_clk; met for the ten functional clocks of release 1.2 and 1.3; missed for core_clk in release 1.4 |
-| Skew, every domain, SS and FF | 80 ps | core_clk 61.3 / 45.3 ps (SS / FF); rx_clk0 49.0 / 24.1; rx_clk1 52.7 / 28.0; rx_clk2 20.8 / 11.8; rx_clk3 40.2 / 25.9; rx_clk4 21.5 / 13.0; rx_clk5 30.9 / 21.7; rx_clk6 23.3 / 14.6; rx_clk7 22.3 / 12.6; reg_clk 11.8 / 8.9 (final-8); scan_clk in shift mode: not measured on release 1.2 or 1.3, 349.8 / 207.6 ps on run final-11 (`runs/release-1.4/final-11-summary.txt`); release 1.4 (make-signoff-10): core_clk 75.5 / 59.3 ps, every rx_clk and reg_clk at most 67.6 / 42.1 ps, scan_clk 391.2 / 248.5 ps (make-signoff-7: core_clk 66.4 / 47.9 ps, scan_clk 333.4 / 208.9 ps) | missed for scan_clk; met for the ten functional clocks |
-| Gray buses: data path / spread | 700 ps / 150 ps | worst 222.6 ps / 121.7 ps at SS, with the common-path credit (`runs/final-8/gray_report.txt`) | met |
-| Utilisation at the floorplan | 53% | 52.7% in the fixed outline, ABC's buffers out; 58.2% of the core after routing (release 1.2); release 1.4: 52.4% (cells 9,813.4 um2 at scan size; make-signoff-10, check-utilisation PASS) after two RTL area changes (`runs/release-1.4.rst`, sections 10 and 11); 53.3% before them (runs fp-2, make-signoff-5 to make-signoff-7) | met |
+| Clock slew at TT | 60 ps | 52.1 ps (`u_deskew.slot_data_n[262]`) | met |
+| Port registers within 5% of the period of the mean clock arrival | 44.4 ps (core_clk) | every domain within; at most 22.1 ps on core_clk at SS | met |
+| Insertion delay, every domain, SS and FF | 350 ps | core_clk 365.4 / 226.0 ps (SS / FF); rx_clk0 282.1 / 165.5; rx_clk1 275.9 / 158.6; rx_clk2 228.0 / 131.7; rx_clk3 271.2 / 158.3; rx_clk4 226.9 / 131.4; rx_clk5 274.3 / 159.1; rx_clk6 233.3 / 135.2; rx_clk7 247.0 / 142.4; reg_clk 128.8 / 72.7; scan_clk in shift mode 566.7 / 362.6 | missed for core_clk at SS and for scan_clk; met for the nine other clocks |
+| Skew, every domain, SS and FF | 80 ps | core_clk 72.6 / 42.5 ps (SS / FF); rx_clk0 23.5 / 17.7; rx_clk1 65.0 / 40.6; rx_clk2 20.9 / 12.4; rx_clk3 27.2 / 19.8; rx_clk4 15.4 / 9.3; rx_clk5 47.0 / 30.3; rx_clk6 16.2 / 9.9; rx_clk7 44.8 / 25.1; reg_clk 3.8 / 3.7; scan_clk in shift mode 208.3 / 143.6 | missed for scan_clk; met for the ten functional clocks |
+| Gray buses: data path / spread | 700 ps / 150 ps | worst 209.4 ps / 91.4 ps at SS, with the common-path credit | met |
+| Utilisation at the floorplan | 53% | 52.4% (cells 9,813.4 um2 at scan size and macros over the core; check-utilisation) | met |
 | Die area (locked goal) | at most 30,130 um2 | 158.49 x 190.08 um = 30,125.8 um2 | met |
 | Aspect ratio, west edge long | <= 1.3 | 1.205, lane pins on the west edge | met |
-| Signal layers | M2 to M7 | wires on M2 to M7 only | met |
-| SLVT share | <= 35% of cells | 0.8% (584 of 69,580 cells, `make metrics`) | met |
-| Static IR drop | 3% per rail | VDD 1.23%, VSS 1.73% at 157.3 mW (TT, workload) | met |
+| Signal layers | M2 to M7 | wires on M2 to M7 only (707,722 um) | met |
+| SLVT share | <= 35% of cells | 0.9% (574 of 66,067 standard cells, `make metrics`) | met |
+| Static IR drop | 3% per rail | VDD 1.20%, VSS 0.92% at 158.1 mW (TT, workload) | met |
 | Port buffers | every data port | every data port buffered (electrical check); the 11 clock ports on their trees | met |
 | Turnaround | 16,000 core cycles | 14,388 (bench run workload) | met |
-| Coverage | 90% lines and branches | 99.45% / 98.61% (release 1.2); release 1.4's RTL 99.47% / 98.68% (ci-k; 99.473% / 98.675% after the area changes in ci-m and make-signoff-10) | met |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 (release 1.2; survivors in `runs/mutants.rst`); after the area changes 27 of 30 and 17 of 20 (ci-m, make-signoff-10): control mutant 98, which the command set aside as scan-only before, now survives because its scan-mode proof reached the command's time limit (reasons in `runs/mutants.rst`); release 1.4's RTL 27 of 30, 18 of 20 (ci-k): survivors 10, 22, 27 (the rollback mutant that `make prove-deskew` covers), 100 and 102, the kinds that `runs/mutants.rst` gives reasons for. In ci-j's draw mutant 1 (the SKP mismatch term of `align_lost` stuck at 0) survived; run deskew now makes a SKP mismatch while aligned and catches it | met |
+| Coverage | 90% lines and branches | 99.47% / 98.68% | met |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20; survivors 10, 21 and 26 of the full draw and 98, 100 and 102 in control logic, with their reasons in `runs/mutants.rst` | met |
 | Scan flush, 16 chains | every chain | pass, and its failure test | met |
-| Four-state reset run | no unknown control output | pass; for release 1.4 the run adds a capture, an evaluation and RESULT reads, on the RTL written by Yosys as multiplexers (ci-k) | met |
-| CI time | about 20 minutes | 716 s for release 1.4 (run ci-m, commit f9395a6, a fresh clone with an empty HOME); 643 s in ci-l (commit 3c91782, coverage 99.47% / 98.68%, mutants 27 of 30 and 18 of 20); 584 s in ci-k (commit caa8444, a fresh clone with an empty HOME, where the lock check finds no locked limits and is not applicable; in the main checkout it runs and passes); 614 s in ci-j, 646 s in ci-i; 531 s in ci-h (release 1.3, commit 4e420be) | met |
-| Flow to GDS | one command | release 1.2 in 7,534 s and release 1.3's ECO in 2,825 s more, from a clean checkout in one command (make-signoff-2, commit 090f681); 7,672 s for release 1.2 in final-9 (commit 77ea017); release 1.4 in one command from a clean checkout: the final part took 8,330 s in make-signoff-10 (commit f9395a6), 7,451 s in make-signoff-6 | met |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS (signoff-11; release run signoff-12; signoff-14 on final-10); release 1.3: signoff-turn-3, release run signoff-turn-4, and `make signoff` PASS for both configurations from a clean checkout in 12,589 s (make-signoff-2, commit 090f681); `signoff/pending` is empty; release 1.4: SIGNOFF FAIL in make-signoff-10 (electrical, one pin at 207.6 ps, and record; 26 passed) and in record-ms10 from the main checkout with --record (electrical; its record not committed); make-signoff-7, the RTL before the area changes: 27 passed, record failed; make-signoff-6: electrical and record | met for release 1.2 and 1.3; missed for release 1.4 |
+| Four-state reset run | no unknown control output | pass, with a capture, an evaluation and RESULT reads, on the RTL written by Yosys as multiplexers | met |
+| CI time | about 20 minutes | 654 s (run ci-o, commit 21d01bd, a fresh clone with an empty HOME) | met |
+| Flow to GDS | one command | 8,653 s for the final part of `make signoff` | met |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock not applicable in the clone); SIGNOFF PASS in run record-ms12 from the main checkout, 28 checks with lock (record not applicable with `--record`) | met |
 
 ## Closed and open
 
@@ -209,37 +211,40 @@ Closed in the closure pass (`runs/runs.rst` lists the runs):
   1.2 and release 1.3 (make-signoff-2, commit 090f681, 12,589 s, `runs/turn.rst` section 10).
   The first such run, make-signoff-1 at ec09625, predated the spacing stage and failed only
   `turn-untouched` (+14.04 ps), as turn-3 had (`runs/turn.rst`, section 9).
-- Setup at TT and FF, read two ways: the targets table's +204.3 / +263.2 ps is the worst setup
-  slack over register paths and output ports, which at TT and FF is the output port `scan_out[14]`
-  (the command's figure for the corner); the release 1.3 table's +251.9 / +299.7 ps is the slack
-  check's item for register paths alone. signoff-14 on final-10 gives both pairs
-  (`output_setup/func/TT` 0.2043 ns, `setup/func/TT` 0.25194 ns), so the earlier note of a
-  difference between two machines was a misreading; the release 1.3 table now lists both.
+- Setup at TT and FF is read two ways: over register paths alone (the slack check's items
+  `setup/func/<corner>`) and with output ports (`output_setup/func/<corner>`), whose worst at TT
+  and FF is an output port; the targets table gives both (make-signoff-12: register paths
+  +240.4 / +283.3 ps, output ports +183.8 / +243.8 ps at TT / FF).
 
 Open:
 
-- Release 1.4 (`signoff/pending`): its layout make-signoff-10 (commit f9395a6) fails the
-  sign-off run on one pin's transition (207.6 ps at SS on a net that the first ECO pass buffered,
-  which the second pass reported and did not repair) and on the record; core_clk's insertion at SS is 399.5 ps
-  against 350 ps (366.0 ps in make-signoff-7, whose placement put 1,366 small-gate clock pins in
-  the slowest branch against 3,556 here); scan_clk misses both limits in shift mode. Four
-  tree-stage changes (runs e1 to e4) moved core_clk's latest clock pin by -2.7 to +3.0 ps; a
-  tree that spreads one quadrant's small gates over more taps has not been tried
-  (`runs/release-1.4.rst`, sections 9e and 11). The next layout needs an ECO stage that checks every load
-  pin after its repair and repairs again or stops, then `make signoff` again and a committed
-  record.
+- Release 1.4 (`signoff/pending`): on its layout make-signoff-12, core_clk's insertion at SS is
+  365.4 ps against 350 ps, and scan_clk in shift mode misses both limits (566.7 ps and 208.3 ps
+  at SS), within the figures at which that miss was accepted. On make-signoff-10's placement the
+  tree stage tried cluster and leaf changes (runs e1 to e4, within 3 ps), sub-taps under the
+  small-gate taps and 110 um trunk hops (runs x2 and x3, -16.1 and -15.6 ps, both taken) and
+  small gates moved to their flops (run x5, +6.0 ps, not taken) (`runs/release-1.4.rst`,
+  sections 9e and 12b). The project's two clock reports fail on these, so `make signoff` ends in
+  FAIL although the sign-off run passes.
 - The ECO stage's setup repair crashed OpenROAD (signal 11, `GlobalRouter::addDirtyNet` from a
   cell swap) in run m7's second pass; it now runs only when setup misses at SS. In
   make-signoff-10 the second pass did miss setup (-10.1 ps), ran the repair and did not crash;
   the cause inside the tool was not found, so a later run can meet it again.
+- The clock report's failure test failed in make-signoff-12: its shift-mode bad input, one slow
+  buffer ahead of core_clk's mux, moved scan_clk by 5.8 ps with the new trunk, under its 10 ps
+  margin. Its repair (commit 273ac08, every buffer from the port to the mux slowed) passed on
+  the same database (run test-clock-ms12); no `make signoff` from a clean checkout has run it
+  since. The bad input still depends on the scan path being buffers only.
+- The ECO stage's electrical repair sees no wire in its session (EST-0027), so the stage then
+  takes each driver of a load still over its limit to a larger size of its own cell family. A
+  net that the largest size does not repair stays over its limit; the stage reports the count
+  of such pins and goes on, and only the sign-off run fails on them (none in make-signoff-12:
+  4 drivers upsized in the first pass, 1 in the second, 0 pins over after either).
 - Release 1.4's area changes: the deskew takes the ordered-set flag from the elastic buffer
   entry and no longer checks it against the block-start flag; only the lane front end makes
   them agree (the discard proof takes the entry as free inputs and passes). The slot flops are
   now named `slot_data_n`; the integration notes' port-register example names a flop of
   release 1.2's database (`u_deskew.slot_data[3020]`).
-- The ECO stages repair no clock net: the second ECO pass of make-signoff-6 reported the three
-  pins of lane 3's mux net over their slew limit and went on, and only the sign-off run failed
-  on them.
 - Release 1.4's deskew: the search releases a holding lane at 10 entries of its elastic buffer
   as the read side sees them. 10 was chosen from bench runs (11 dropped one write, 9 and 10 none),
   so the margin at 16 GT/s is about one beat; the derivation in the specification, section 4, is
@@ -298,8 +303,9 @@ Open:
 - ECO 1's bench runs take about 7 to 10 s more than the released runs, which already exceed the
   40 s that the sign-off command advises on a loaded machine (`runs/eco-bench.rst`, section 7).
 
-Sizing: 61,034 cells after synthesis and 69,580 after routing at NUM_ENGINES = 4 (final-8), against the
-planned 50,000; the specification (section 12) records the corrected size.
+Sizing: 57,222 cells after synthesis and 66,067 after routing at NUM_ENGINES = 4
+(make-signoff-12), against the planned 50,000; the specification (section 12) records the
+corrected size.
 
 ## Use
 
@@ -310,7 +316,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: side by side, the lock, design, bench, coverage and mutant checks, the four-state reset run and the flow to global placement; then the early constraint check and the floorplan and scan check with its failure test. Every part runs when another fails; a table of parts ends the run (646 s, run ci-i) |
+| `make ci` | the test command: side by side, the lock, design, bench, coverage and mutant checks, the four-state reset run and the flow to global placement; then the early constraint check and the floorplan and scan check with its failure test. Every part runs when another fails; a table of parts ends the run (654 s, run ci-o) |
 | `make signoff` | the flow to GDS with its ECO stage, then the utilisation check, the whole sign-off run, the clock reports of both modes and the Gray report with their failure tests, metrics, the scan flush and its failure test, and the four-state reset run; passes only on SIGNOFF PASS with every part passing; `SIGNOFF_FLAGS=--record` or `--release` goes to the command. ECO 1 has left it: its parts run at commit 090f681 |
 | `make signoff-checks` | the same checks on the databases as they stand |
 | `make final` | the flow to the final database and GDS under `build/rxeq/`: synth, floorplan, gplace, place, cts, grt, route, eco, eco2 (the ECO's second pass on its own extracted result) and final, each redone only when its inputs' content changes |
@@ -334,7 +340,8 @@ of both modes; they were built for final-8, the release, after its sign-off run.
 insertion and skew per domain for balancing, the Gray bus table, power and IR with the macro
 powers assumed, and which figures are estimates because the kit's macros have only abstracts and
 a typical Liberty view. Their figures are those of final-8 and signoff-11; section 11 gives what
-release 1.3 changes. `make turn-views` at commit 090f681 writes the same views of release 1.3's
+release 1.3 changes and section 12 what release 1.4 changes, with figures of make-signoff-12,
+whose views `flow/views.tcl` wrote from its final database (run views-ms12, not committed). `make turn-views` at commit 090f681 writes the same views of release 1.3's
 database into `build/turn/views/`; they were built for turn-5 (`make TURN=build/turn-sp turn-views`), and its
 LEF equals release 1.2's byte for byte.
 
