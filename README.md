@@ -230,7 +230,7 @@ Open:
   cell swap) in run m7's second pass; it now runs only when setup misses at SS. In
   make-signoff-10 the second pass did miss setup (-10.1 ps), ran the repair and did not crash;
   the cause inside the tool was not found, so a later run can meet it again.
-- The clock report's failure test failed in make-signoff-12: its shift-mode bad input, one slow
+- The clock report's failure test (`signoff/pending`) failed in make-signoff-12: its shift-mode bad input, one slow
   buffer ahead of core_clk's mux, moved scan_clk by 5.8 ps with the new trunk, under its 10 ps
   margin. Its repair (commit 273ac08, every buffer from the port to the mux slowed) passed on
   the same database (run test-clock-ms12); no `make signoff` from a clean checkout has run it
